@@ -81,7 +81,9 @@ bits ``64 k + 63`` to ``64 k`` of the word. Words are taken in this order: bank
 0 words 0 to 159, bank 1 words 0 to 191, bank 2 words 0 to 223, bank 3 words 0
 to 255, bank 4 words 0 to 255 and, in the LRP revision, bank 5 words 0 to 255.
 The load closes after the last word (1,088 words, or 1,344 with LRP), and
-``STATUS.WSET_OK`` is then set. ``wl_ready`` is low whenever no load is open or
+``STATUS.WSET_OK`` is set in the following cycle. The host writes
+``CTRL.LOAD`` only while it sends no weight beat, because a beat in flight in
+the cycle of the write is dropped. ``wl_ready`` is low whenever no load is open or
 a tile is running.
 
 2.4 Scale indices and symbols
@@ -235,6 +237,7 @@ core reset ends. ``reg_clk`` must run during a core reset.
 -----------------------
 
 A register port reset (``reg_rst_n`` low) clears the port side of the bridge.
+The host raises ``reg_req`` only while ``reg_rst_n`` is high.
 ``reg_ack`` is low during the reset and until its synchronizer releases. An
 access in flight when ``reg_rst_n`` falls is abandoned; it may have been
 executed once or not at all, and the order is free. The core domain, the
