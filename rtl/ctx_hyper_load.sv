@@ -5,6 +5,7 @@
 module ctx_hyper_load (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
 
   input  logic         hp_valid,
   output logic         hp_ready,
@@ -128,7 +129,7 @@ module ctx_hyper_load (
   assign room      = ~full[fill_buffer] & (committed <= 9'd255);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || port_rst) begin
       hp_ready <= 1'b0;
     end else begin
       hp_ready <= room;

@@ -15,6 +15,7 @@ module ctx_reg_bridge (
   input  logic        clk,
   input  logic        rst_n,
   output logic        core_rst,
+  output logic        core_rst_early,
   output logic        access_valid,
   output logic        access_write,
   output logic [7:0]  access_addr,
@@ -75,6 +76,10 @@ module ctx_reg_bridge (
   always_ff @(posedge clk) begin
     core_rst <= reset_request_sync;
   end
+
+  // Port ready registers take this as their reset, so that they are already
+  // low in the first cycle of the internal reset.
+  assign core_rst_early = reset_request_sync | core_rst;
 
   ctx_sync u_core_rst_sync (
     .clk (reg_clk),

@@ -5,6 +5,7 @@
 module ctx_weight_load (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
 
   input  logic         load_open_pulse,
   input  logic         busy,
@@ -171,7 +172,7 @@ module ctx_weight_load (
   assign room      = ~last_word | (committed <= 3'd3);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || port_rst) begin
       wl_ready <= 1'b0;
     end else begin
       wl_ready <= ~busy & (load_open_pulse | (load_open & room));

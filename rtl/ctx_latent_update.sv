@@ -1,0 +1,274 @@
+// ----------------------------------------------------------------------------
+// ctx_latent_update.sv  Mean queue, symbol plus mean, latents out
+// ----------------------------------------------------------------------------
+module ctx_latent_update (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         port_rst,
+  input  logic         scan_en,
+  input  logic         slice_start,
+  input  logic [1:0]   slice,
+
+  input  logic [255:0] mean_word,
+  input  logic         mean_word_valid,
+  input  logic         sci_sent,
+
+  input  logic         sym_valid,
+  output logic         sym_ready,
+  input  logic [255:0] sym_data,
+
+  output logic         lat_valid,
+  input  logic         lat_ready,
+  output logic [255:0] lat_data,
+
+  output logic         mean_release,
+  output logic [7:0]   store_addr,
+  output logic [255:0] latent_word,
+  output logic         store_pulse,
+  output logic [3:0]   store_write,
+  output logic         lat_last
+);
+
+  localparam int MEAN_DEPTH = 8;
+  localparam int LAT_DEPTH  = 3;
+
+  logic [MEAN_DEPTH-1:0][255:0] mean_entry;
+  logic [MEAN_DEPTH-1:0]        mean_clk;
+  logic [2:0]                   mean_write;
+  logic [2:0]                   mean_read;
+  logic [255:0]                 mean_head;
+
+  logic [255:0]                 sym_word;
+  logic                         sym_clk;
+  logic                         sym_accept;
+  logic                         sym_take;
+  logic [255:0]                 latent_next;
+  logic                         latent_clk;
+  logic [8:0]                   store_index;
+
+  logic [3:0]                   waiting;
+  logic [3:0]                   waiting_next;
+  logic [2:0]                   committed;
+  logic [2:0]                   committed_next;
+
+  logic [LAT_DEPTH-1:0][255:0]  lat_entry;
+  logic [LAT_DEPTH-1:0]         lat_entry_clk;
+  logic [1:0]                   lat_write;
+  logic [1:0]                   lat_read;
+  logic [1:0]                   lat_count;
+  logic                         lat_accept;
+  logic                         lat_advance;
+  logic                         lat_push;
+  logic                         lat_pop;
+  logic                         lat_clk;
+
+  // ==========================================================================
+  // Mean queue
+  // An entry is reserved by the sequencer when a mean phase starts, filled
+  // from the result word and freed when the position's symbols are added.
+  // ==========================================================================
+
+  for (genvar e = 0; e < MEAN_DEPTH; e++) begin : g_mean
+    ctx_clock_gate u_mean_gate (
+      .clk         (clk),
+      .enable      (mean_word_valid && mean_write == 3'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (mean_clk[e])
+    );
+
+    logic [255:0] entry;
+
+    always_ff @(posedge mean_clk[e])
+      entry <= mean_word;
+
+    assign mean_entry[e] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mean_write <= '0;
+      mean_read  <= '0;
+    end else begin
+      if (mean_word_valid)
+        mean_write <= mean_write + 3'd1;
+      if (sym_take)
+        mean_read <= mean_read + 3'd1;
+    end
+  end
+
+  // Head entry, read a cycle ahead of its symbols
+  // Symbol beats are taken at most every other cycle, so the head register
+  // has settled on the new read pointer before the next beat is added. A
+  // mean word is written at least 33 cycles before its symbols can return,
+  // so reloading the head every cycle never misses a write.
+  always_ff @(posedge clk)
+    mean_head <= mean_entry[mean_read];
+
+  // ==========================================================================
+  // Symbols in
+  // ==========================================================================
+
+  assign sym_accept = sym_valid && sym_ready;
+
+  ctx_clock_gate u_sym_gate (
+    .clk         (clk),
+    .enable      (sym_ready),
+    .test_enable (scan_en),
+    .gated_clk   (sym_clk)
+  );
+
+  always_ff @(posedge sym_clk)
+    sym_word <= sym_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sym_take <= 1'b0;
+    else
+      sym_take <= sym_accept;
+  end
+
+  // Outstanding positions and committed latents
+  assign waiting_next   = waiting + 4'(sci_sent) - 4'(sym_accept);
+  assign committed_next = committed + 3'(sym_accept) - 3'(lat_accept);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting   <= '0;
+      committed <= '0;
+    end else begin
+      waiting   <= waiting_next;
+      committed <= committed_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst)
+      sym_ready <= 1'b0;
+    else
+      sym_ready <= waiting_next != 4'd0 && committed_next != 3'd4 && !sym_accept;
+  end
+
+  // Last latent beat of the tile, once no symbol can arrive any more
+  assign lat_last = lat_accept && committed == 3'd1 && !sym_ready;
+
+  // ==========================================================================
+  // Latent and plane store
+  // ==========================================================================
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      logic signed [8:0] sum;
+      sum = 9'(signed'(sym_word[8*j +: 8])) + 9'(signed'(mean_head[8*j +: 8]));
+      if (sum > 9'sd127)
+        latent_next[8*j +: 8] = 8'h7f;
+      else if (sum < -9'sd128)
+        latent_next[8*j +: 8] = 8'h80;
+      else
+        latent_next[8*j +: 8] = sum[7:0];
+    end
+  end
+
+  ctx_clock_gate u_latent_gate (
+    .clk         (clk),
+    .enable      (sym_take),
+    .test_enable (scan_en),
+    .gated_clk   (latent_clk)
+  );
+
+  always_ff @(posedge latent_clk)
+    latent_word <= latent_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_pulse <= 1'b0;
+      store_write <= '0;
+    end else begin
+      store_pulse <= sym_take;
+      for (int t = 0; t < 4; t++)
+        store_write[t] <= sym_take && slice == 2'(t);
+    end
+  end
+
+  // Positions are stored in decode order: anchors, then non-anchors.
+  always_ff @(posedge clk) begin
+    if (rst || slice_start)
+      store_index <= '0;
+    else if (sym_take)
+      store_index <= store_index + 9'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (sym_take)
+      store_addr <= {store_index[6:3], store_index[2:0], store_index[3] ^ store_index[7]};
+
+  assign mean_release = sym_take;
+
+  // ==========================================================================
+  // Latents out
+  // The output register and a queue of three entries hold four beats.
+  // ==========================================================================
+
+  assign lat_accept  = lat_valid && lat_ready;
+  assign lat_advance = !lat_valid || lat_ready;
+  assign lat_pop     = lat_advance && lat_count != 2'd0;
+  assign lat_push    = store_pulse && !(lat_advance && lat_count == 2'd0);
+
+  for (genvar e = 0; e < LAT_DEPTH; e++) begin : g_lat
+    ctx_clock_gate u_lat_gate (
+      .clk         (clk),
+      .enable      (lat_push && lat_write == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (lat_entry_clk[e])
+    );
+
+    logic [255:0] entry;
+
+    always_ff @(posedge lat_entry_clk[e])
+      entry <= latent_word;
+
+    assign lat_entry[e] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lat_write <= '0;
+      lat_read  <= '0;
+      lat_count <= '0;
+    end else begin
+      if (lat_push)
+        lat_write <= lat_write == 2'd2 ? 2'd0 : lat_write + 2'd1;
+      if (lat_pop)
+        lat_read <= lat_read == 2'd2 ? 2'd0 : lat_read + 2'd1;
+      lat_count <= lat_count + 2'(lat_push) - 2'(lat_pop);
+    end
+  end
+
+  ctx_clock_gate u_lat_out_gate (
+    .clk         (clk),
+    .enable      (lat_advance),
+    .test_enable (scan_en),
+    .gated_clk   (lat_clk)
+  );
+
+  always_ff @(posedge lat_clk)
+    lat_data <= lat_count != 2'd0 ? lat_entry[lat_read] : latent_word;
+
+  always_ff @(posedge clk) begin
+    if (port_rst)
+      lat_valid <= 1'b0;
+    else if (lat_advance)
+      lat_valid <= lat_count != 2'd0 || store_pulse;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(lat_push && lat_count == 2'd3 && !lat_pop));
+      assert (!(sym_accept && waiting == 4'd0));
+    end
+  end
+
+endmodule
