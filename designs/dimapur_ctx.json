@@ -20,30 +20,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "xb_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "xb_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": true}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "dimapur_ctx_tb",
-    "files": ["tb/dimapur_ctx_tb.sv"],
+    "files": [
+      "tb/dimapur_ctx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_sweep",
+      "+test=reset_reg",
+      "+test=reset_both +seed=7",
+      "+test=backpressure",
+      "+test=collisions",
+      "+test=extremes"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ctx_model.py",
-  "macros": ["fakeram7_256x256"],
+  "macros": [
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/dimapur_ctx_func.sdc"]
+    "sdc": [
+      "constraints/dimapur_ctx_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_slice_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_slice_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
