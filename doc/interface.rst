@@ -99,7 +99,10 @@ least one position waits for its symbols and the latents output has room.
 
 At base, with ``lat_ready`` high and no latent beat waiting, the latents of a
 position are stored and presented on ``lat`` within 4 cycles after its symbol
-beat transfers.
+beat transfers. The latents reach their plane in the second cycle and
+``lat_valid`` rises in the third. ``sym_ready`` is low in the cycle after a
+symbol beat transfers, so the block takes at most one symbol beat every two
+cycles.
 
 2.5 Latents out
 ---------------
@@ -170,6 +173,10 @@ Offset   Name              Access  Fields
 0x1C     ``ID``            RO      0x4354_5801 at base, 0x4354_5802 with LRP
 =======  ================  ======  ==================================================
 
+``STATUS.SLICE`` and ``STATUS.PASS`` read 0 while no tile runs. ``PASS``
+turns to 1 when the operand fetch reaches the non-anchor pass, a few
+positions ahead of the stores. ``WCOUNT`` counts words written to the banks.
+
 Every register resets to 0 on a core reset, except ``ID``. ``SHIFT`` takes
 effect at the next tile start; the running tile keeps the copy taken at its
 start.
@@ -214,9 +221,11 @@ progress is abandoned and its hyperprior, the other buffer's hyperprior, any
 open weight load, ``STATUS.WSET_OK`` and every register are cleared. The SRAM
 contents are not cleared, but the cleared flags make the weights and
 hyperprior unusable, so the host loads a full weight set and a new hyperprior
-after every core reset. While the core is in reset, and until its internal
-reset ends, ``hp_ready``, ``wl_ready`` and ``sym_ready`` are low and
-``sci_valid`` and ``lat_valid`` are low.
+after every core reset. ``rst_n`` is also synchronized into the core domain, so that the port
+handshakes stop ahead of the internal reset. From the third ``core_clk`` edge
+after ``rst_n`` falls until the internal reset ends, ``hp_ready``,
+``wl_ready`` and ``sym_ready`` are low and ``sci_valid`` and ``lat_valid`` are
+low. A beat that transfers before that edge is cleared by the reset.
 
 The entropy decoder must be reset with the block: on every core reset it
 discards every index and symbol that it holds and lowers ``sym_valid`` before

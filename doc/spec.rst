@@ -191,7 +191,8 @@ Tile     208,896           208,896       274,432
 
 The limit is 60,000 cycles a slice at base and 75,000 with LRP. A slice is
 counted from the cycle it starts to the cycle in which its last latent is
-stored (base) or corrected (LRP). Slice ``s + 1`` starts in the cycle after
+written to its SRAM (base) or corrected (LRP), both included. The counters
+``SLICE_LAST`` and ``SLICE_MAX`` saturate at 131,071. Slice ``s + 1`` starts in the cycle after
 slice ``s`` ends, and slice 0 when the tile starts. At 1.0 GHz a
 12-megapixel photo of 183 tiles takes about 38 ms at base and 50 ms with LRP.
 
@@ -299,7 +300,29 @@ keeps one word ahead so that the array does not stall on the conflict.
 The accumulator holds the worst sum exactly: at most 256 products of
 magnitude at most 2^14 give at most 2^22, so 24 bits with sign never overflow.
 
-4.3 Timing structure
+4.3 Schedule within a slice
+---------------------------
+
+The array takes its steps in this order, position by position in decode
+order: layer 1 of position ``d``, then (in the anchor pass of slice 1 only)
+the pre-accumulation job of anchor ``d``, then layer 2 of position ``d - 1``.
+A slice ends with layer 2 of its last position, and the pipeline runs through
+the boundary between the passes without a gap. A job reads its own
+hyperprior and slice-0 words.
+
+A job's three scratch words are written during the following 64 layer-2
+steps, which read only bank 4, so a scratch write never meets a weight read
+of its bank. Each lane has a 22-bit start register that is added on the
+first layer-1 step of a pre-accumulated anchor. The start values of anchor
+``n + 1`` are loaded, one lane a cycle, once anchor ``n`` has taken its own.
+A scratch read of plane 3 yields to a plane write.
+
+The stored-position map is kept as the count of positions stored in the
+current slice, since positions are stored in decode order. A mean-queue
+entry is reserved when a position's layer 2 starts, and the array waits at
+that point while 8 entries are reserved.
+
+4.4 Timing structure
 --------------------
 
 Each path that the requirements name as a risk has a structural answer.

@@ -1,0 +1,141 @@
+================================
+Dimapur-CTX design review record
+================================
+
+1. Method
+=========
+
+The plan was reviewed before any design work, against the requirements alone,
+by reviewers who had no part in it. Each reviewer worked concrete cases
+through the plan step by step (area and pin counts against the floorplan,
+timing budgets across boundaries and corners, clock and power plans, and the
+design's own hazards), recomputed its budgets and reported only faults shown
+by a failing case. A second reading of the plan added cases S1 to S4. Each row
+below gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it.
+
+2. Findings
+===========
+
+The findings and their coverage are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - LRP revision: the entropy decoder stalls on a slice's last
+       non-anchors. The LRP pass issues no scale indices, so it reads a
+       position before its symbols return, corrects stale data and sends it,
+       and the late symbol then overwrites it uncorrected.
+     - high
+     - A 256-bit map of the current slice's stored positions holds back every
+       read of that slice's plane (neighbor gather and LRP) until the position
+       is stored (Specification, section 4.2).
+     - TBD
+   * - R2
+     - LANES = 24 or 28: each group of 32 outputs needs two rounds, so slice
+       time doubles (slice 3 129,024 cycles, not 86,016) and one weight word
+       no longer carries a group.
+     - medium
+     - LANES is fixed at 32, with the reason in the Specification, section
+       3.1. A size miss corrects the planned size, not the array.
+     - TBD
+   * - R3
+     - Slice 3 needs 64,512 MAC steps, over its 60,000-cycle bound, while
+       slice 1 leaves about 12,000 cycles unused.
+     - high
+     - Pre-accumulation of slice 3's hyperprior and slice-0 steps during
+       slice 1, with exact 22-bit sums in scratch (Specification, section
+       3.3).
+     - TBD
+   * - R4
+     - M6 over columns B and C: crossing bus, both bank 4 and 5 read words
+       and the weight write words make about 1,300 wires against about 985
+       usable tracks.
+     - high
+     - One 256-bit west-to-centre bus carries bank 4 and 5 reads while
+       running and weight writes while idle (about 800 wires). M5 straps join
+       the SRAM stripes, and via stacks stand only under the M8 straps.
+     - TBD
+   * - R5
+     - With 2 um row halos at every macro edge and an unusable 8 um strip,
+       the cells fill the channel rows to 65 to 71%, not 51%.
+     - medium
+     - Columns abut the north and south core edges, and their gap is an
+       east-west channel. Halos at pin edges are at most 0.5 um. Channel
+       widths follow each channel's synthesized area.
+     - TBD
+   * - R6
+     - 258 symbol pins over an 18 um east channel: M5 has only 187 pin slots
+       there.
+     - medium
+     - Symbol pins spread over the east channel and columns E and F,
+       scale-index pins over the centre channel and columns C and D.
+     - TBD
+   * - R7
+     - A core reset lands while the bridge's acknowledge crosses to
+       reg_clk: reg_ack rises after the write was wiped, or the access runs
+       twice.
+     - high
+     - ``rst_n`` is synchronized into reg_clk, the port side withholds
+       reg_ack while the core is in reset, and an access not acknowledged is
+       executed once after the reset (Interface Specification, section 6).
+     - TBD
+   * - R8
+     - A decode starts while weight beats still arrive, or a shift register
+       written during slice 2 changes the network between two positions.
+     - medium
+     - A start needs a complete weight set since the last load began, and the
+       configuration is copied to shadow registers at tile start (Interface
+       Specification, sections 3 and 5).
+     - TBD
+   * - R9
+     - Shift mode with per-domain chains on unrelated clocks: scan_en and the
+       scan ports reach flops of all three domains.
+     - medium
+     - In shift mode one in-phase 10 ns clock drives all three clock pins,
+       timed together with no clock groups.
+     - TBD
+   * - S1
+     - The core raises its acknowledge at 0 ns, rst_n falls at 1 ns and
+       clears the written register by 4 ns, and the port side, which sees the
+       low rst_n only at 15.5 ns, raises reg_ack at 10.5 ns. The write is
+       acknowledged, erased and never repeated.
+     - high
+     - The core's internal reset starts only after the port side has seen
+       rst_n low and stopped acknowledging. The execute-once rule applies
+       from that point, and the minimum rst_n is 8 reg_clk cycles (Interface
+       Specification, section 6).
+     - TBD
+   * - S2
+     - The entropy decoder holds three positions across a core reset and
+       keeps its old symbol valid. The first old symbol is taken as the
+       symbol of position 0 of the restarted tile, and every later symbol is
+       three positions off.
+     - high
+     - The Interface Specification (section 6.1) requires the decoder to
+       discard every index and symbol on a core reset. sym_ready stays low
+       until a new index beat has been sent.
+     - TBD
+   * - S3
+     - The weight-set flag either clears on a core reset (the host that
+       relied on weights surviving waits forever) or has no reset (random at
+       power-up, so a decode can start on uninitialized SRAM).
+     - medium
+     - The flag and the load counter clear on every core reset, and a full
+       weight load is required afterwards (Specification, section 5).
+     - TBD
+   * - S4
+     - A waiting weight load and the next tile become eligible together at
+       tile end, with no defined order.
+     - medium
+     - Writing CTRL.LOAD clears the weight-set flag at once, so a waiting
+       load always goes first and the next tile waits for the new set
+       (Interface Specification, section 5).
+     - TBD
