@@ -312,7 +312,6 @@ module dimapur_ctx_tb;
   int     hp_job = -1;
   int     hp_beat = 0;
   longint hp_first_cycle [JOBS];
-  longint hp_done_cycle [JOBS];
   longint hp_loads_done = 0;
 
   // Weight source
@@ -350,8 +349,6 @@ module dimapur_ctx_tb;
   // Slice timing
   longint slice_end [4];
   bit     slice_end_seen [4];
-  int     slice_cycles [8][4];
-  int     measured_tiles = 0;
   int     longest_slice = 0;
   int     last_slice = 0;
 
@@ -422,8 +419,8 @@ module dimapur_ctx_tb;
   // Core reset
   // ---------------------------------------------------------------------------
 
-  // The block's outputs are given three edges to see rst_n through its
-  // synchronizer and port register, and must stay quiet for two edges after
+  // The ports are cleared at the third edge after rst_n falls, so a handshake
+  // can still complete at that edge. They must stay quiet for two edges after
   // rst_n rises, while the synchronizer still holds the reset.
   task automatic track_core_reset();
     bit busy_ports;
@@ -460,6 +457,8 @@ module dimapur_ctx_tb;
     held_due.delete();
     latency_beat = -1;
     waiting_before = 0;
+    symbol_taken = 0;
+    symbol_taken_last = 0;
     last_sci_valid = 0;
     last_lat_valid = 0;
   endtask
@@ -489,7 +488,6 @@ module dimapur_ctx_tb;
       hp_beat++;
       hp_total++;
       if (hp_beat == 256) begin
-        hp_done_cycle[hp_job] = cycle;
         tile_jobs.push_back(hp_job);
         tile_ready.push_back(cycle);
         hp_loads_done++;
@@ -603,7 +601,8 @@ module dimapur_ctx_tb;
 
   task automatic symbol_source();
     int beat;
-    if (sym_valid && sym_ready) begin
+    symbol_taken = sym_valid && sym_ready;
+    if (symbol_taken) begin
       sym_total++;
       beat = held_beat.pop_front();
       void'(held_due.pop_front());
@@ -630,10 +629,15 @@ module dimapur_ctx_tb;
   // sym_ready is checked against the positions waiting before this edge's
   // transfers, which is what the block knew when it set the pin.
   int waiting_before = 0;
+  bit symbol_taken = 0;
+  bit symbol_taken_last = 0;
 
   task automatic check_sym_ready();
     if (sym_ready && waiting_before == 0)
       fail("sym_ready high while no position waits for its symbols");
+    if (sym_ready && symbol_taken_last)
+      fail("sym_ready high in the cycle after a symbol beat transferred");
+    symbol_taken_last = symbol_taken;
     if (!LRP && sym_count - lat_count > LATENT_QUEUE)
       fail($sformatf("%0d latent beats stored but not sent, over the queue of %0d",
                      sym_count - lat_count, LATENT_QUEUE));
@@ -706,7 +710,6 @@ module dimapur_ctx_tb;
       $display("tile %0d (%s) slice %0d: %0d cycles, table %0d (%s%0.2f%%)",
                tiles_done, job_name(current_job), s, cycles, model, excess < 0 ? "" : "+", excess);
       if (measure) begin
-        if (measured_tiles < 8) slice_cycles[measured_tiles][s] = cycles;
         if (cycles > longest_slice) longest_slice = cycles;
         last_slice = cycles;
         if (cycles > SLICE_LIMIT)
@@ -716,7 +719,6 @@ module dimapur_ctx_tb;
                          s, cycles, excess, model));
       end
     end
-    if (measure) measured_tiles++;
     previous_tile_end = cycle;
     tiles_done++;
     current_job = -1;
@@ -823,6 +825,10 @@ module dimapur_ctx_tb;
     end
     last_ack_edge = $realtime - REG_PERIOD / 2.0;
     read_data = reg_rdata;
+    repeat ($urandom_range(2)) begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) break;
+    end
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_wdata = $urandom;
@@ -988,7 +994,14 @@ module dimapur_ctx_tb;
     if (value > last_slice * 1.01 || value < last_slice * 0.99)
       fail($sformatf("SLICE_LAST reads %0d, the bench measured %0d", value, last_slice));
     while (cycle < end_of_tiles + 1000) @(posedge clk);
-    expect_reg(STATUS, 0, BUSY, "after RUN was cleared");
+    expect_reg(STATUS, 0, BUSY | 32'h300 | PASS | LRP_PASS, "after RUN was cleared");
+
+    // Counters back to zero after a core reset
+    core_reset(RST_MIN);
+    expect_reg(TILES, 0, '1, "TILES after a core reset");
+    expect_reg(SLICE_LAST, 0, '1, "SLICE_LAST after a core reset");
+    expect_reg(SLICE_MAX, 0, '1, "SLICE_MAX after a core reset");
+    expect_reg(STATUS, STATUS_LRP, '1, "STATUS after a core reset");
 
     $display("latency checks of symbols to latents: %0d", latency_checks);
     $display("crossing bus words checked: %0d", xb_checks);
@@ -1102,7 +1115,6 @@ module dimapur_ctx_tb;
   // ===========================================================================
 
   task automatic test_reset_core();
-    bit [31:0] value;
     realtime   rise;
     watchdog_ns = 200000.0 * core_period;
     power_on();
@@ -1162,7 +1174,6 @@ module dimapur_ctx_tb;
   // ===========================================================================
 
   task automatic test_reset_sweep();
-    bit [31:0] value;
     bit [31:0] written;
     realtime   fall;
     realtime   rise;
@@ -1274,7 +1285,6 @@ module dimapur_ctx_tb;
   // ===========================================================================
 
   task automatic test_reset_both();
-    bit [31:0] value;
     int        state;
     real       offset;
     realtime   start;
@@ -1359,7 +1369,6 @@ module dimapur_ctx_tb;
   // ===========================================================================
 
   task automatic test_backpressure();
-    longint lat_before;
     longint sym_before;
     watchdog_ns = 300000.0 * core_period;
     power_on();
@@ -1394,7 +1403,6 @@ module dimapur_ctx_tb;
     wait_count(SCI, 80, 20000, "index beats");
     lat_pause = 1;
     sym_before = sym_total;
-    lat_before = lat_total;
     wait_cycles(4000);
     if (!LRP && sym_total - sym_before > LATENT_QUEUE + 1)
       fail($sformatf("%0d symbol beats accepted while lat_ready was low", sym_total - sym_before));
@@ -1419,7 +1427,6 @@ module dimapur_ctx_tb;
   // ===========================================================================
 
   task automatic test_collisions();
-    bit [31:0] value;
     longint    tile0_end;
     watchdog_ns = 500000.0 * core_period;
     power_on();
@@ -1447,12 +1454,13 @@ module dimapur_ctx_tb;
     // Tile 0: configuration written while busy
     wait_count(SCI, 10, 20000, "the first index beats");
     if (tile_first_sci <= wl_done_cycle) fail("the tile started before its weight set was complete");
-    reg_write(SHIFT, job_shift[JOB_A0]);
-    expect_reg(SHIFT, job_shift[JOB_A0], '1, "SHIFT written while busy");
+    reg_write(SHIFT, SHIFT_FIELDS);
+    expect_reg(SHIFT, SHIFT_FIELDS, '1, "SHIFT written while busy");
     queue_hyper(JOB_A0);
     wait_count(HP_LOAD, 2, 20000, "hyperprior a0 into the free buffer");
     queue_hyper(JOB_A1);
     wait_count(SCI, 300, 100000, "index beats");
+    reg_write(SHIFT, job_shift[JOB_A0]);
     open_load();
     expect_reg(STATUS, LOAD_OPEN | BUSY, WSET_OK | LOAD_OPEN | BUSY, "STATUS after CTRL.LOAD while busy");
     wl_gap_percent = 0;

@@ -1,0 +1,139 @@
+# ==============================================================================
+# Makefile
+# Build flow for dimapur_ctx, synthesis to placement
+# ==============================================================================
+
+DESIGN     := dimapur_ctx
+BUILD_DIR  ?= build/$(DESIGN)
+RTL_LIST   ?= rtl/files.f
+
+SYNTH_DIR  := $(BUILD_DIR)/synth
+NETLIST    := $(SYNTH_DIR)/results/1_2_yosys.v
+KEY_DIR    := $(BUILD_DIR)/keys
+LOG_DIR    := $(BUILD_DIR)/logs
+
+SDC_FUNC   := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT  := constraints/$(DESIGN)_shift.sdc
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+OPENROAD   := openroad -no_init -threads 8 -exit
+TIME       := /usr/bin/time -f 'Elapsed %e s, peak memory %M KB'
+
+export TMPDIR           := /tmp
+export QT_QPA_PLATFORM  := offscreen
+export BUILD_DIR
+export NETLIST
+export SDC_FUNC
+export SDC_SHIFT
+
+.PHONY: all synth floorplan place check-floorplan ci-flow early clean FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+
+# A stage runs again only when the content of one of its inputs changes. Its
+# key file is rewritten only then, so a touched but unchanged input leaves
+# the key's date, and the stage, alone.
+define stage_key
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+FLOW_SCRIPTS := flow/setup.tcl
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so it is set on the command line.
+# DFFHQx4 has no scan twin, and the ICG cells stay available.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	RTL_LIST=$(abspath $(RTL_LIST)) \
+	WORK_HOME=$(abspath $(SYNTH_DIR)) \
+	RESULTS_DIR=$(abspath $(SYNTH_DIR))/results \
+	LOG_DIR=$(abspath $(SYNTH_DIR))/logs \
+	REPORTS_DIR=$(abspath $(SYNTH_DIR))/reports \
+	OBJECTS_DIR=$(abspath $(SYNTH_DIR))/objects \
+	NUM_CORES=8 \
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+RTL_INPUTS = $(RTL_LIST) $(shell find $(dir $(RTL_LIST)) -type f 2>/dev/null | sort)
+
+$(KEY_DIR)/synth.key: FORCE
+	@test -f $(RTL_LIST) || { echo "missing $(RTL_LIST)"; exit 1; }
+	$(call stage_key,$(RTL_INPUTS) flow/config.mk,$(SYNTH_DONT_USE))
+
+$(NETLIST): $(KEY_DIR)/synth.key
+	@mkdir -p $(LOG_DIR)
+	$(ORFS) clean_synth > /dev/null
+	$(TIME) $(ORFS) synth 2>&1 | tee $(LOG_DIR)/1_synth.log
+	@test -s $@
+	cp $@ $(BUILD_DIR)/1_synth.v
+	@grep -E 'Chip area for top module|Number of cells' $(SYNTH_DIR)/reports/synth_stat.txt | tail -2
+
+synth: $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Floorplan, macros, taps, pins and power grid
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl
+
+$(KEY_DIR)/floorplan.key: $(NETLIST) FORCE
+	$(call stage_key,$(FLOORPLAN_INPUTS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(KEY_DIR)/floorplan.key
+	@mkdir -p $(LOG_DIR)
+	rm -f $@
+	$(TIME) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+	@test -s $@
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+# ------------------------------------------------------------------------------
+# Placement and timing at SS
+# ------------------------------------------------------------------------------
+
+PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/pins.tcl flow/image.tcl $(SDC_FUNC)
+
+$(KEY_DIR)/place.key: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stage_key,$(PLACE_INPUTS))
+
+$(BUILD_DIR)/3_place.odb: $(KEY_DIR)/place.key
+	@mkdir -p $(LOG_DIR)
+	rm -f $@
+	$(TIME) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
+	@test -s $@
+
+place: $(BUILD_DIR)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# The physical checks run with the functional constraints, and the shift
+# constraints get a session of their own.
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	@mkdir -p $(LOG_DIR)
+	CHECK_MODE=func  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+	CHECK_MODE=shift $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee -a $(LOG_DIR)/check_floorplan.log
+
+ci-flow: check-floorplan
+
+early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+-include tb/bench.mk

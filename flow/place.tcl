@@ -1,0 +1,106 @@
+# ==============================================================================
+# place.tcl
+# Global placement, electrical repair and legal placement
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/2_floorplan.odb
+set_parasitics
+read_sdc $::env(SDC_FUNC)
+set_dont_use $dont_use_cells
+
+# The functional mode holds scan_en at 0, which hides its net of every scan
+# flop from buffering and repair. The hold is lifted until the net is
+# buffered, and restored for the timing report.
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+# The target sits a little above the floorplan's 51%, so the cells spread
+# over every channel and the mid-height gap alike.
+set density 0.60
+
+global_placement -skip_io -density $density
+elapsed "placement without pins"
+
+source [file dirname [info script]]/pins.tcl
+place_pins -hor_layers M6 -ver_layers M5
+elapsed "pin placement"
+
+# Port buffers go in before the final placement. Most pins face a macro, so
+# a buffer dropped at its pin would have no row within reach.
+buffer_ports
+
+global_placement -timing_driven -routability_driven -density $density
+elapsed "global placement"
+
+# ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -verbose
+elapsed "electrical repair"
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+
+# Repair buffers on wires over the macros must reach the nearest channel,
+# up to half a macro height away.
+detailed_placement -max_displacement {40 45}
+optimize_mirroring
+check_placement -verbose
+elapsed "detailed placement"
+
+# Buffers from timing-driven placement and repair join the supplies.
+global_connect
+
+write_db $build_dir/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Timing at SS
+# ------------------------------------------------------------------------------
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded > $report_dir/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
+
+puts "Setup at SS, placed, ideal clocks"
+puts [format "  %-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
+foreach clock [all_clocks] {
+    set name  [get_name $clock]
+    set wns   ""
+    foreach path [find_timing_paths -path_delay max -to $clock -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$wns eq "" || $slack < $wns} {
+            set wns $slack
+        }
+    }
+    set tns   0.0
+    set count 0
+    foreach path [find_timing_paths -path_delay max -to $clock -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set tns [expr {$tns + [get_property $path slack]}]
+        incr count
+    }
+    puts [format "  %-10s %10.1f %12.1f %10d" $name $wns $tns $count]
+}
+report_design_area
+elapsed "timing report"
+
+if {[ord::openroad_gui_compiled]} {
+    gui::show "source [file dirname [info script]]/image.tcl" false
+}
