@@ -102,7 +102,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 # Placement and timing at SS
 # ------------------------------------------------------------------------------
 
-PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/pins.tcl flow/image.tcl $(SDC_FUNC)
+PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/pins.tcl flow/scan_chains.tcl flow/image.tcl $(SDC_FUNC)
 
 $(KEY_DIR)/place.key: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stage_key,$(PLACE_INPUTS))
@@ -131,9 +131,30 @@ ci-flow: check-floorplan
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb
 
+# ------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------
+
+.PHONY: test test-model test-function check-xstate
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+test-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+check-xstate:
+	scripts/xstate_sim.sh -w build/checks/xstate
+
+# The test command of continuous integration
+test: test-model test-function check-xstate
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early
+
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
 
 -include tb/bench.mk
+-include flow/backend.mk

@@ -40,6 +40,15 @@ global_placement -timing_driven -routability_driven -density $density
 elapsed "global placement"
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Chains are stitched by location on the global placement, ahead of repair,
+# so that repair and the tree see the scan nets.
+source [file dirname [info script]]/scan_chains.tcl
+elapsed "scan chains"
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 

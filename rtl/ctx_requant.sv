@@ -199,7 +199,7 @@ module ctx_requant (
     assign hidden_word[b] = word;
   end
 
-  assign hidden_byte = hidden_word[consume_buffer][7:0];
+  assign hidden_byte = consume_buffer ? hidden_word[1][7:0] : hidden_word[0][7:0];
 
   // ==========================================================================
   // Result word
