@@ -37,7 +37,9 @@ The findings and their coverage are listed in the table below.
      - A 256-bit map of the current slice's stored positions holds back every
        read of that slice's plane (neighbor gather and LRP) until the position
        is stored (Specification, section 4.2).
-     - TBD
+     - Bench run ``backpressure``: the decoder holds slice 0's last non-anchor
+       for 20,000 cycles, then latents and slice 1 are checked against the
+       model. The LRP pass itself is not built yet, so the LRP case is open.
    * - R2
      - LANES = 24 or 28: each group of 32 outputs needs two rounds, so slice
        time doubles (slice 3 129,024 cycles, not 86,016) and one weight word
@@ -45,7 +47,7 @@ The findings and their coverage are listed in the table below.
      - medium
      - LANES is fixed at 32, with the reason in the Specification, section
        3.1. A size miss corrects the planned size, not the array.
-     - TBD
+     - First synthesis at 32 lanes, runs record R01.
    * - R3
      - Slice 3 needs 64,512 MAC steps, over its 60,000-cycle bound, while
        slice 1 leaves about 12,000 cycles unused.
@@ -53,7 +55,9 @@ The findings and their coverage are listed in the table below.
      - Pre-accumulation of slice 3's hyperprior and slice-0 steps during
        slice 1, with exact 22-bit sums in scratch (Specification, section
        3.3).
-     - TBD
+     - Bench run ``workload`` (each slice's cycles and ``FIGURE slice_cycles``,
+       held to the locked goal) and the RTL assertion in ``ctx_pass_sequencer``
+       that no scratch word is overwritten before it is read.
    * - R4
      - M6 over columns B and C: crossing bus, both bank 4 and 5 read words
        and the weight write words make about 1,300 wires against about 985
@@ -62,7 +66,8 @@ The findings and their coverage are listed in the table below.
      - One 256-bit west-to-centre bus carries bank 4 and 5 reads while
        running and weight writes while idle (about 800 wires). M5 straps join
        the SRAM stripes, and via stacks stand only under the M8 straps.
-     - TBD
+     - Global-route congestion over columns B to E in the first routed run's
+       record (not yet routed).
    * - R5
      - With 2 um row halos at every macro edge and an unusable 8 um strip,
        the cells fill the channel rows to 65 to 71%, not 51%.
@@ -70,14 +75,16 @@ The findings and their coverage are listed in the table below.
      - Columns abut the north and south core edges, and their gap is an
        east-west channel. Halos at pin edges are at most 0.5 um. Channel
        widths follow each channel's synthesized area.
-     - TBD
+     - ``scripts/check_floorplan.tcl`` (utilization over the free core area and
+       per channel) on the placed database, and the placement density picture.
    * - R6
      - 258 symbol pins over an 18 um east channel: M5 has only 187 pin slots
        there.
      - medium
      - Symbol pins spread over the east channel and columns E and F,
        scale-index pins over the centre channel and columns C and D.
-     - TBD
+     - ``scripts/check_floorplan.tcl`` (pin sides) in CI, and the pin placement
+       log of ``make place``.
    * - R7
      - A core reset lands while the bridge's acknowledge crosses to
        reg_clk: reg_ack rises after the write was wiped, or the access runs
@@ -86,7 +93,10 @@ The findings and their coverage are listed in the table below.
      - ``rst_n`` is synchronized into reg_clk, the port side withholds
        reg_ack while the core is in reset, and an access not acknowledged is
        executed once after the reset (Interface Specification, section 6).
-     - TBD
+     - Bench runs ``reset_sweep`` (core reset in each cycle of a register
+       write), ``reset_core``, ``reset_reg`` and ``reset_both`` (minimum
+       lengths, random start points, an access in the first cycle after each
+       reset).
    * - R8
      - A decode starts while weight beats still arrive, or a shift register
        written during slice 2 changes the network between two positions.
@@ -94,14 +104,16 @@ The findings and their coverage are listed in the table below.
      - A start needs a complete weight set since the last load began, and the
        configuration is copied to shadow registers at tile start (Interface
        Specification, sections 3 and 5).
-     - TBD
+     - Bench run ``collisions`` (a start requested during a weight load,
+       CTRL.LOAD and SHIFT written while busy, RUN cleared while busy).
    * - R9
      - Shift mode with per-domain chains on unrelated clocks: scan_en and the
        scan ports reach flops of all three domains.
      - medium
      - In shift mode one in-phase 10 ns clock drives all three clock pins,
        timed together with no clock groups.
-     - TBD
+     - ``signoff run`` timing and crossings in the shift mode, and
+       ``scripts/scan_shift_sim.py`` through every chain.
    * - S1
      - The core raises its acknowledge at 0 ns, rst_n falls at 1 ns and
        clears the written register by 4 ns, and the port side, which sees the
@@ -112,7 +124,9 @@ The findings and their coverage are listed in the table below.
        rst_n low and stopped acknowledging. The execute-once rule applies
        from that point, and the minimum rst_n is 8 reg_clk cycles (Interface
        Specification, section 6).
-     - TBD
+     - Bench run ``reset_sweep``, which checks that reg_ack never rises more
+       than 3 reg_clk cycles after rst_n falls and that a write not
+       acknowledged is in effect after the reset.
    * - S2
      - The entropy decoder holds three positions across a core reset and
        keeps its old symbol valid. The first old symbol is taken as the
@@ -122,7 +136,9 @@ The findings and their coverage are listed in the table below.
      - The Interface Specification (section 6.1) requires the decoder to
        discard every index and symbol on a core reset. sym_ready stays low
        until a new index beat has been sent.
-     - TBD
+     - Bench run ``reset_core``: a core reset with six positions held at the
+       decoder model, which discards them, then a reload and a decode checked
+       against the model.
    * - S3
      - The weight-set flag either clears on a core reset (the host that
        relied on weights surviving waits forever) or has no reset (random at
@@ -130,7 +146,9 @@ The findings and their coverage are listed in the table below.
      - medium
      - The flag and the load counter clear on every core reset, and a full
        weight load is required afterwards (Specification, section 5).
-     - TBD
+     - Bench run ``reset_core``: STATUS, WCOUNT and the weight-set flag read 0
+       after a core reset, including one in the middle of a weight load;
+       decoding resumes only after a full reload.
    * - S4
      - A waiting weight load and the next tile become eligible together at
        tile end, with no defined order.
@@ -138,4 +156,5 @@ The findings and their coverage are listed in the table below.
      - Writing CTRL.LOAD clears the weight-set flag at once, so a waiting
        load always goes first and the next tile waits for the new set
        (Interface Specification, section 5).
-     - TBD
+     - Bench run ``collisions``: CTRL.LOAD written while a tile runs, the next
+       hyperprior already loaded; the next tile waits for the new set.
