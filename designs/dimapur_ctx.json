@@ -65,6 +65,8 @@
       "+test=reset_sweep",
       "+test=reset_reg",
       "+test=reset_both +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=reset_both +seed=9",
       "+test=backpressure",
       "+test=collisions",
       "+test=extremes"

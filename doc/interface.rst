@@ -222,10 +222,11 @@ open weight load, ``STATUS.WSET_OK`` and every register are cleared. The SRAM
 contents are not cleared, but the cleared flags make the weights and
 hyperprior unusable, so the host loads a full weight set and a new hyperprior
 after every core reset. ``rst_n`` is also synchronized into the core domain, so that the port
-handshakes stop ahead of the internal reset. From the third ``core_clk`` edge
-after ``rst_n`` falls until the internal reset ends, ``hp_ready``,
+handshakes stop ahead of the internal reset. A beat can still transfer at
+any ``core_clk`` edge up to and including the third after ``rst_n`` falls.
+After that edge, and until the internal reset ends, ``hp_ready``,
 ``wl_ready`` and ``sym_ready`` are low and ``sci_valid`` and ``lat_valid`` are
-low. A beat that transfers before that edge is cleared by the reset.
+low. A beat that transferred before is cleared by the reset.
 
 The entropy decoder must be reset with the block: on every core reset it
 discards every index and symbol that it holds and lowers ``sym_valid`` before
