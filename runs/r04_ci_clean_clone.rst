@@ -26,7 +26,7 @@ chains                             six core chains of 1,977 or 1,978 flops,
 =================================  ==========================================
 
 Stitching moved core_clk from -142.2 to -147.5 ps and added 15 failing
-endpoints, since the scan multiplexers now sit on the data paths' SI pins'
-neighbours and the serpentine order lengthens a few nets. The worst paths are
+endpoints. The stitched scan nets add wiring in the dense centre channel,
+which the placer had not seen before. The worst paths are
 those of R02. The lock check reads N/A in a clone with no locked limits beside
 it; CI has them.
