@@ -156,5 +156,29 @@ clean:
 
 FORCE:
 
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff check-scan check-xbus check-vt check-final
+
+check-scan: $(BUILD_DIR)/6_final.odb
+	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt --work build/checks/scan_shift
+
+check-xbus: $(BUILD_DIR)/6_final.odb
+	openroad -no_splash -exit -db $(BUILD_DIR)/6_final.odb scripts/check_xbus_stages.tcl
+	DESIGN=$(BUILD_DIR)/1_synth.v openroad -no_splash -exit scripts/check_xbus_stages.tcl
+
+check-vt: $(BUILD_DIR)/6_final.odb
+	openroad -no_splash -exit -db $(BUILD_DIR)/6_final.odb scripts/check_vt_mix.tcl
+
+check-final: $(BUILD_DIR)/6_final.odb
+	CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_MODE=func  $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_MODE=shift $(OPENROAD) scripts/check_floorplan.tcl
+
+# Every stage to GDS, the full sign-off and the project's own checks
+signoff: final gds check-xstate check-scan check-xbus check-vt check-final
+	signoff run signoff/$(DESIGN).toml
+
 -include tb/bench.mk
 -include flow/backend.mk

@@ -1,0 +1,109 @@
+# ==============================================================================
+# backend.mk
+# Clock tree, routing, final database, GDS and views
+# ==============================================================================
+
+# Included by the top Makefile, after its stage keys and placement.
+
+.PHONY: cts route final views gds
+
+KLAYOUT      ?= klayout
+PYTHON       ?= python3
+GDS_LIBS     := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+VIEW_CORNERS := slow fast
+
+# ------------------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------------------
+
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(KEY_DIR)/cts.key: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stage_key,$(CTS_INPUTS))
+
+# The functional mode first, then the shift mode in a session of its own
+$(BUILD_DIR)/4_cts.odb: $(KEY_DIR)/cts.key
+	@mkdir -p $(LOG_DIR)
+	rm -f $@ $(BUILD_DIR)/4_cts_func.odb
+	$(TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+	@test -s $(BUILD_DIR)/4_cts_func.odb
+	SHIFT_PASS=1 $(TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts_shift.log
+	@test -s $@
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+# ------------------------------------------------------------------------------
+# Global and detailed routing
+# ------------------------------------------------------------------------------
+
+ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl $(SDC_FUNC)
+
+$(KEY_DIR)/route.key: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stage_key,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/5_route.odb: $(KEY_DIR)/route.key
+	@mkdir -p $(LOG_DIR)
+	rm -f $@
+	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+	@test -s $@
+
+route: $(BUILD_DIR)/5_route.odb
+
+# ------------------------------------------------------------------------------
+# Fill, final database, netlists and parasitics
+# ------------------------------------------------------------------------------
+
+FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(FLOW_SCRIPTS) flow/finish.tcl $(SDC_FUNC)
+
+$(KEY_DIR)/final.key: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stage_key,$(FINAL_INPUTS))
+
+$(BUILD_DIR)/6_final.odb: $(KEY_DIR)/final.key
+	@mkdir -p $(LOG_DIR)
+	rm -f $@ $(BUILD_DIR)/6_final.def
+	$(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
+	@test -s $@ && test -s $(BUILD_DIR)/6_final.def && test -s $(BUILD_DIR)/6_final.spef
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written beside the DEF. Streamed from elsewhere, the vias would be lost.
+$(BUILD_DIR)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $< --output $@ \
+		--lef-files $(STREAM_LEFS) \
+		--reference-dir $(BUILD_DIR)
+
+# The fakeram macros ship no layout and stay empty cells (black boxes).
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
+	rm -f $@
+	GDS_ALLOW_EMPTY='fakeram7_256x256' $(TIME) $(KLAYOUT) -zz \
+		-rd design_name=$(DESIGN) \
+		-rd in_def=$(BUILD_DIR)/6_final.def \
+		-rd in_files='$(GDS_LIBS)' \
+		-rd seal_file= \
+		-rd out_file=$@ \
+		-rd tech_file=$(BUILD_DIR)/klayout.lyt \
+		-rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+	@test -s $@
+
+gds: $(BUILD_DIR)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Timing views, one corner a session
+# ------------------------------------------------------------------------------
+
+$(BUILD_DIR)/6_final_%.lib: $(BUILD_DIR)/6_final.odb
+	rm -f $@
+	VIEW_CORNER=$* $(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_view_$*.log
+	@test -s $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/6_final_$(corner).lib)
+
+final: $(BUILD_DIR)/6_final.gds views

@@ -1,0 +1,237 @@
+# ==============================================================================
+# route.tcl
+# Global and detailed routing
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+# ------------------------------------------------------------------------------
+# Slow and fast corners
+# ------------------------------------------------------------------------------
+
+proc library_names {} {
+    set names {}
+    set iterator [sta::liberty_library_iterator]
+    while {[$iterator has_next]} {
+        lappend names [[$iterator next] name]
+    }
+    $iterator finish
+    return $names
+}
+
+set slow_libraries [library_names]
+foreach vt {LVT RVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_FF_nldm_*]] 0]
+    }
+}
+set fast_libraries [lmap name [library_names] {
+    if {$name in $slow_libraries} continue
+    set name
+}]
+lappend fast_libraries $sram_master
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+define_scene slow -mode default -liberty $slow_libraries
+define_scene fast -mode default -liberty $fast_libraries
+
+set_parasitics
+set_dont_use $dont_use_cells
+
+set block      [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+proc report_slack_table {stage} {
+    set groups [lmap clock [all_clocks] {get_name $clock}]
+    lappend groups {path delay}
+    puts "Slack after $stage (ps)"
+    puts [format "  %-6s %-12s %9s %11s %6s %9s %11s %6s" \
+        corner group "setup WNS" "setup TNS" fail "hold WNS" "hold TNS" fail]
+    foreach scene {slow fast} {
+        foreach group $groups {
+            set row [list $scene $group]
+            foreach delay {max min} {
+                set worst [find_timing_paths -path_delay $delay -scenes $scene -path_group [list $group] \
+                               -group_path_count 1]
+                set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+                set tns 0.0
+                set count 0
+                foreach path [find_timing_paths -path_delay $delay -scenes $scene -path_group [list $group] \
+                                  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+                    set tns [expr {$tns + [get_property $path slack]}]
+                    incr count
+                }
+                lappend row $wns $tns $count
+            }
+            puts [format "  %-6s %-12s %9.1f %11.1f %6d %9.1f %11.1f %6d" {*}$row]
+        }
+    }
+}
+
+proc report_stage {stage} {
+    global report_dir
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+        -format full_clock_expanded > $report_dir/${stage}_setup_slow.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
+        -format full_clock_expanded > $report_dir/${stage}_hold_fast.rpt
+    report_checks -path_delay min -scenes slow -group_path_count 5 \
+        -format full_clock_expanded > $report_dir/${stage}_hold_slow.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.rpt
+    report_clock_skew -setup -scenes slow > $report_dir/${stage}_skew.rpt
+    report_clock_skew -hold -scenes fast >> $report_dir/${stage}_skew.rpt
+    report_slack_table $stage
+}
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Capacity kept back on each layer. On an early placement all overflow lay
+# at the north end of the east channel, between the SRAM pins of columns E
+# and F and the symbol pins, mostly on M4 and M6. After five iterations these
+# values left 238 overflows there, against 340 with 0.50 on M2 and 0.25 on
+# M3 to M5. M6 is the only free horizontal layer over the macros.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+
+pin_access
+tee -file $report_dir/5_route_global.rpt [list \
+    global_route -congestion_iterations 100 -verbose \
+        -congestion_report_file $report_dir/5_route_congestion.rpt]
+
+# ------------------------------------------------------------------------------
+# Congestion by column and channel
+# ------------------------------------------------------------------------------
+
+# Every place between two macro edges, west to east, gets the mean and peak
+# of the router's congestion map, for the south macros, the mid-height
+# channel and the north macros.
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set edges  [list [$core xMin] [$core xMax]]
+set south_top [$core yMax]
+set north_bottom [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend edges [$box xMin] [$box xMax]
+    if {[$box yMin] == [$core yMin]} {
+        set south_top [expr {min($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {max($north_bottom, [$box yMin])}]
+    }
+}
+set edges [lsort -integer -unique $edges]
+
+# The heat map is filled only in a GUI session.
+set heatmap_file $report_dir/5_route_congestion.csv
+file delete $heatmap_file
+gui::show "gui::set_heatmap Routing rebuild; gui::dump_heatmap Routing $heatmap_file" false
+
+set bands [list [$core yMin] $south_top $north_bottom [$core yMax]]
+set sum  {}
+set peak {}
+set heatmap [open $heatmap_file]
+gets $heatmap
+while {[gets $heatmap line] >= 0} {
+    lassign [split $line ,] x0 y0 x1 y1 value
+    set x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+    set y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+    set column [expr {[lsearch -integer -sorted -bisect $edges $x]}]
+    set band   [expr {[lsearch -integer -sorted -bisect $bands $y]}]
+    if {$column < 0 || $column >= [llength $edges] - 1 || $band < 0 || $band > 2} {
+        continue
+    }
+    dict lappend sum $column,$band $value
+    if {![dict exists $peak $column,$band] || $value > [dict get $peak $column,$band]} {
+        dict set peak $column,$band $value
+    }
+}
+close $heatmap
+
+set map [open $report_dir/5_route_congestion_map.txt w]
+puts $map "Global route congestion (%, mean / peak) between macro edges, west to east"
+puts $map [format "%10s %10s  %14s %14s %14s" "x0 (um)" "x1 (um)" south middle north]
+for {set column 0} {$column < [llength $edges] - 1} {incr column} {
+    set row [list [expr {[lindex $edges $column] / double($dbu)}] [expr {[lindex $edges $column+1] / double($dbu)}]]
+    foreach band {0 1 2} {
+        if {[dict exists $sum $column,$band]} {
+            set values [dict get $sum $column,$band]
+            lappend row [format "%5.1f / %5.1f" [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+                [dict get $peak $column,$band]]
+        } else {
+            lappend row "-"
+        }
+    }
+    puts $map [format "%10.2f %10.2f  %14s %14s %14s" {*}$row]
+}
+close $map
+puts [exec cat $report_dir/5_route_congestion_map.txt]
+
+save_image -width 800 \
+    -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option [list "Heat Maps/Routing Congestion" true] \
+    $build_dir/5_route_congestion.png
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+set hold_margin 5
+
+estimate_parasitics -global_routing
+report_stage 5_route_global
+
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_route_repaired
+
+# ASAP7 gives no antenna rules, so this finds nothing to repair.
+check_antennas -report_file $report_dir/5_route_antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+set_thread_count 8
+
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "Detailed route violations: $violations"
+
+check_antennas -report_file $report_dir/5_route_antenna.rpt
+
+write_db $build_dir/5_route.odb
+
+# ------------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 5_route
+
+save_image -width 800 $build_dir/5_route.png
