@@ -2,7 +2,7 @@
 R05 Clock tree and timing repair
 ===================================
 
-Run: ``make cts`` with flow/cts.tcl of commit following b44b0b2, on the
+Run: ``make cts`` with flow/cts.tcl of commit 42fedca, on the
 placed and stitched design of the RTL of commit 54381ac, eight threads. The
 functional pass took 946 s and the shift pass 463 s.
 
