@@ -24,10 +24,10 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | longest slice, `bench_slice_cycles` | 60,000 cycles | 56,463 (table 56,320) | `signoff --only bench`, commit 003dd65 |
 | bench, coverage, mutants | pass | PASS, PASS, PASS | `signoff --only mutants,coverage`, commit 003dd65 |
 | cells at synthesis | 47,000 planned | 65,950 (planned size corrected to 66,000) | R01 |
-| core_clk setup at SS, placed | WNS >= -50 ps before routing, >= 0 at sign-off | -142.2 ps, ideal clocks | R02 |
-| xb_clk setup at SS, placed | >= 0 | +184.8 ps | R02 |
-| reg_clk setup at SS, placed | >= 0 | +429.1 ps | R02 |
-| hold at SS and FF | >= 0 | not measured on a routed design | |
+| core_clk setup at SS, placed | WNS >= -50 ps before the tree | -147.5 ps, ideal clocks, chains stitched | R04 (clean clone, commit b44b0b2) |
+| core_clk setup at SS, after the tree | >= 0 | +2.9 ps | R05 |
+| xb_clk / reg_clk setup at SS, after the tree | >= 0 | +134.5 ps / +2,085.7 ps | R05 |
+| hold at FF, after the tree | >= 0 | -2.2 ps, 9 endpoints (SS: +5.0 ps) | R05 |
 | utilization, free core area | 51% at freeze | 51.0% floorplan, 52.6% placed | R02 |
 | outline | about 1.5:1, long side east-west | 296.8 x 182.5 um die (1.63) | R02 |
 | SLVT share | at most 28% of cells | 18.5% placed | R02 |
@@ -48,18 +48,26 @@ by `make` from the committed files.
 | `make bench` | the testbench on the RTL, every run |
 | `make synth floorplan place` | the flow stages, each rerun only when its inputs' content changes |
 | `make cts route final` | clock tree, routing, fill, final database and GDS |
+| `make signoff` | every stage to GDS, the full sign-off run and the project's own checks |
 
 ## Status
 
 Nothing is signed off. Closed: the specification, the reference model, the
-base RTL, the testbench (11 runs, all passing), coverage and mutants, the
-constraints of both modes, and the flow through placement with its CI check.
-Open:
+base RTL, the testbench (11 runs, all passing), coverage and mutants (two
+survivors that no test can reach, recorded in R03), the constraints of both
+modes, the flow through placement with scan chains and its CI check, and
+`signoff --early`. Open:
 
-- core_clk misses by 142 ps at placement; the RTL fix of the three worst
-  paths is in progress;
-- clock tree, routing, GDS and the full sign-off run have not been run on the
-  design;
+- core_clk misses by 147.5 ps at placement (bound -50 ps); the clock-tree
+  stage repairs it to +2.9 ps at SS, with 9 hold endpoints at FF left;
+- routing, GDS and the full sign-off run have not yet run through on the
+  design, so every layout, deck and final-netlist check stands in
+  `signoff/pending`;
+- the crossing entries of the sign-off configuration are not written;
 - the LRP revision's RTL (`ctx_lrp`) is not written;
-- the outline is not frozen, and its aspect is 1.63 rather than 1.5;
+- the outline is not frozen, and its aspect is 1.63 rather than 1.5, because
+  the mid-height channel is capped at 12.4 um;
 - the utilization check does not yet report each channel separately.
+
+CI takes about 45 minutes (R04), over the 20 minutes aimed at; global
+placement is most of it.
