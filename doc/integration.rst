@@ -21,10 +21,10 @@ on M5.
 ======  ====================================================================
 Edge    Ports
 ======  ====================================================================
-west    ``xb_in``, ``hp_*``, ``wl_*``
+west    ``xb_clk``, ``xb_in``, ``hp_*``, ``wl_*``
 east    ``xb_out``, ``lat_*``
 north   ``sci_*`` over the centre, ``sym_*`` over the east of the block
-south   ``reg_*``, ``clk``, ``rst_n``, ``xb_clk``, ``scan_*``
+south   ``reg_*``, ``clk``, ``rst_n``, ``scan_*``, over the centre channel
 ======  ====================================================================
 
 Signal routing inside the block uses M1 to M7. M8 and M9 carry the power
