@@ -40,6 +40,12 @@ module ctx_mac_array #(
   localparam logic [1:0] SOURCE_PLANE = 2'd1;
 
   logic [7:0]              activation;
+  logic                    step_valid_q;
+  logic                    step_first_q;
+  logic                    step_preload_q;
+  logic                    step_last_q;
+  logic [1:0]              step_kind_q;
+  logic                    step_buffer_q;
   logic [GROUPS-1:0][7:0]  group_activation;
   logic [GROUPS-1:0]       group_valid;
   logic [GROUPS-1:0]       group_first;
@@ -72,6 +78,24 @@ module ctx_mac_array #(
     endcase
   end
 
+  // Step control
+  // Each lane registers its activation once more, so the step control
+  // follows the activation a cycle late.
+  always_ff @(posedge clk) begin
+    if (rst)
+      step_valid_q <= 1'b0;
+    else
+      step_valid_q <= step_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    step_first_q   <= step_first;
+    step_preload_q <= step_preload;
+    step_last_q    <= step_last;
+    step_kind_q    <= step_kind;
+    step_buffer_q  <= step_buffer;
+  end
+
   // Per-group copies
   // Each group of eight lanes has its own activation and step registers,
   // so the fan-out stays local. The keep attribute stops synthesis merging them.
@@ -83,13 +107,13 @@ module ctx_mac_array #(
       if (rst)
         group_valid[g] <= 1'b0;
       else
-        group_valid[g] <= step_valid;
+        group_valid[g] <= step_valid_q;
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      group_first[g]   <= step_first;
-      group_preload[g] <= step_preload;
-      group_last[g]    <= step_last;
+      group_first[g]   <= step_first_q;
+      group_preload[g] <= step_preload_q;
+      group_last[g]    <= step_last_q;
     end
   end
 
@@ -100,16 +124,16 @@ module ctx_mac_array #(
       valid_p <= 1'b0;
       capture <= 1'b0;
     end else begin
-      valid_a <= step_valid;
+      valid_a <= step_valid_q;
       valid_p <= valid_a;
       capture <= valid_p && last_p;
     end
   end
 
   always_ff @(posedge clk) begin
-    last_a   <= step_last;
-    kind_a   <= step_kind;
-    buffer_a <= step_buffer;
+    last_a   <= step_last_q;
+    kind_a   <= step_kind_q;
+    buffer_a <= step_buffer_q;
     last_p   <= last_a;
     kind_p   <= kind_a;
     buffer_p <= buffer_a;

@@ -21,6 +21,7 @@ module ctx_mac_lane (
 );
 
   logic signed [7:0]  weight_q;
+  logic signed [7:0]  activation_q;
   logic signed [15:0] product_q;
   logic signed [23:0] acc_q;
   logic signed [21:0] start_q;
@@ -36,8 +37,14 @@ module ctx_mac_lane (
   // Weight and product registers
   always_ff @(posedge clk) begin
     weight_q  <= weight;
-    product_q <= activation * weight_q;
+    product_q <= activation_q * weight_q;
   end
+
+  // Activation register
+  // Every lane has its own copy, so the multiply starts from a flop beside
+  // it. The keep attribute stops synthesis merging the copies of a group.
+  (* keep *) always_ff @(posedge clk)
+    activation_q <= activation;
 
   // Step control beside the product
   // Every lane has its own copy, so the clear and capture selects fan out

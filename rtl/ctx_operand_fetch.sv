@@ -63,8 +63,10 @@ module ctx_operand_fetch (
   logic [7:0]        hp_addr_q;
   logic              hp_land;
   logic              hp_busy;
-  logic [255:0]      hp_word;
-  logic              hp_clk;
+  logic              hp_buffer;
+  logic [1:0]        hyper_read;
+  logic [1:0]        hyper_clk;
+  logic [1:0][7:0]   hyper_byte;
 
   logic [1:0]        pending_plane;
   logic [7:0]        pending_addr;
@@ -120,7 +122,9 @@ module ctx_operand_fetch (
 
   assign hp_landed = hp_land;
 
-  // Hyperprior serializer
+  // Hyperprior serializers
+  // Each buffer has its own serializer beside its pins, loaded straight from
+  // its read data, so no 256-bit select spans the height of the column.
   always_ff @(posedge clk) begin
     if (rst)
       hp_busy <= 1'b0;
@@ -132,21 +136,41 @@ module ctx_operand_fetch (
 
   assign hp_free = !hp_busy;
 
-  ctx_clock_gate u_hp_gate (
-    .clk         (clk),
-    .enable      (hp_land || consume_hp),
-    .test_enable (scan_en),
-    .gated_clk   (hp_clk)
-  );
-
-  always_ff @(posedge hp_clk) begin
-    if (hp_land)
-      hp_word <= hyper_rdata[read_buffer];
+  always_ff @(posedge clk) begin
+    if (rst)
+      hyper_read <= '0;
     else
-      hp_word <= {8'h00, hp_word[255:8]};
+      hyper_read <= hyper_ce & ~hyper_we;
   end
 
-  assign hp_byte = hp_word[7:0];
+  always_ff @(posedge clk)
+    if (hp_read_q)
+      hp_buffer <= read_buffer;
+
+  for (genvar b = 0; b < 2; b++) begin : g_hyper_serial
+    logic         shift;
+    logic [255:0] word;
+
+    assign shift = consume_hp && hp_buffer == 1'(b);
+
+    ctx_clock_gate u_hyper_gate (
+      .clk         (clk),
+      .enable      (hyper_read[b] || shift),
+      .test_enable (scan_en),
+      .gated_clk   (hyper_clk[b])
+    );
+
+    always_ff @(posedge hyper_clk[b]) begin
+      if (hyper_read[b])
+        word <= hyper_rdata[b];
+      else
+        word <= {8'h00, word[255:8]};
+    end
+
+    assign hyper_byte[b] = word[7:0];
+  end
+
+  assign hp_byte = hyper_byte[hp_buffer];
 
   // ==========================================================================
   // Slice planes
@@ -326,6 +350,7 @@ module ctx_operand_fetch (
     if (!rst) begin
       assert (!(plane_read && (read_pending || !plane_free)));
       assert (!(hp_read && hp_busy));
+      assert (!(consume_hp && hp_land));
       assert (!(hp_read_q && hp_write_enable && hp_write_buffer == read_buffer));
       assert (!(read_land && ahead_valid && !move));
       assert (!(consume_plane && !serial_valid));

@@ -202,6 +202,8 @@ module ctx_pass_sequencer (
   logic                    pop;
   logic [1:0]              hp_words;
   logic [1:0]              plane_words;
+  logic [2:0]              issue_bank;
+  logic [7:0]              issue_addr;
 
   logic [3:0]              stage_valid;
   step_t [3:0]             stage_step;
@@ -623,17 +625,21 @@ module ctx_pass_sequencer (
     end
   end
 
-  // Stage 0: weight read
+  // Stage 1: weight read
+  // The read waits a stage after the issue, because the activation passes a
+  // group register and a lane register on its way to the multiply.
   always_ff @(posedge clk) begin
     if (rst)
       weight_read <= 1'b0;
     else
-      weight_read <= issue;
+      weight_read <= stage_valid[0];
   end
 
   always_ff @(posedge clk) begin
-    weight_bank <= head.bank;
-    weight_addr <= {head.base, step_count};
+    issue_bank  <= head.bank;
+    issue_addr  <= {head.base, step_count};
+    weight_bank <= issue_bank;
+    weight_addr <= issue_addr;
   end
 
   // Stages 0 to 3: step control

@@ -51,12 +51,19 @@ module ctx_weight_fetch (
   logic                         scratch_write;
   logic [1:0]                   scratch_bank_q;
   logic [7:0]                   scratch_addr_q;
+  logic                         load_to_centre;
+  logic                         load_write;
+  logic [1:0]                   load_bank_q;
+  logic [7:0]                   load_addr_q;
   logic [READ_BANKS-1:0]        read_done;
-  logic [READ_BANKS-1:0][255:0] bank_word;
-  logic [READ_BANKS-1:0]        bank_clk;
+  logic [3:0][255:0]            bank_word;
+  logic [3:0]                   bank_clk;
+  logic                         west_enable;
+  logic                         west_clk;
+  logic [255:0]                 west_word;
+  logic [255:0]                 bus_word;
   logic [2:0]                   select_bank1;
   logic [4:0]                   select_word;
-  logic [255:0]                 west_word;
   logic [255:0]                 centre_word;
 
   logic                         start_valid1;
@@ -85,6 +92,23 @@ module ctx_weight_fetch (
     scratch_addr_q <= scratch_addr;
   end
 
+  // Load writes of banks 0 to 3
+  // Their words cross to the centre from the bank 4 read register, so each
+  // is written a cycle after the loader presents it.
+  assign load_to_centre = load_write_enable && !load_write_bank[2];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      load_write <= 1'b0;
+    else
+      load_write <= load_to_centre;
+  end
+
+  always_ff @(posedge clk) begin
+    load_bank_q <= load_write_bank[1:0];
+    load_addr_q <= load_write_addr;
+  end
+
   // Bank ports
   always_comb begin
     for (int b = 0; b < 6; b++) begin
@@ -106,7 +130,13 @@ module ctx_weight_fetch (
         bank_addr[b] = scratch_addr_q;
       end
 
-      if (load_write_enable && load_write_bank == 3'(b)) begin
+      if (b < 4 && load_write && 3'(load_bank_q) == 3'(b)) begin
+        bank_ce[b]   = 1'b1;
+        bank_we[b]   = 1'b1;
+        bank_addr[b] = load_addr_q;
+      end
+
+      if (b >= 4 && load_write_enable && load_write_bank == 3'(b)) begin
         bank_ce[b]   = 1'b1;
         bank_we[b]   = 1'b1;
         bank_addr[b] = load_write_addr;
@@ -116,23 +146,62 @@ module ctx_weight_fetch (
 
   // Shared west bus
   // One bus carries the bank 4 and 5 read words while a tile runs and the
-  // load words for banks 0 to 3 while idle.
+  // load words for banks 0 to 3 while idle. The bus starts at the read
+  // registers beside banks 4 and 5, and the bank 4 register also takes the
+  // load words, so the wires to the centre start at a flip-flop and the read
+  // depth stays that of every bank.
+  assign west_enable = load_to_centre || read_done[4];
+
+  ctx_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (west_enable),
+    .test_enable (scan_en),
+    .gated_clk   (west_clk)
+  );
+
+  // Every byte has its own copy of the read select, because one select
+  // spread over the height of the bank column takes most of a cycle. The
+  // keep attribute stops synthesis merging the copies.
+  for (genvar k = 0; k < 32; k++) begin : g_west_byte
+    logic read_select;
+
+    (* keep *) always_ff @(posedge clk)
+      read_select <= bank_ce[4] && !bank_we[4];
+
+    always_ff @(posedge west_clk)
+      west_word[8*k +: 8] <= read_select ? bank_rdata[4][8*k +: 8] : load_write_data[8*k +: 8];
+  end
+
 `ifdef CTX_LRP
-  logic select_bank5;
+  logic         bank5_clk;
+  logic [255:0] bank5_word;
 
-  always_ff @(posedge clk)
-    select_bank5 <= read_done[5];
+  ctx_clock_gate u_bank5_gate (
+    .clk         (clk),
+    .enable      (read_done[5]),
+    .test_enable (scan_en),
+    .gated_clk   (bank5_clk)
+  );
 
-  assign west_word = load_write_enable ? load_write_data :
-                     select_bank5      ? bank_word[5]    : bank_word[4];
+  always_ff @(posedge bank5_clk)
+    bank5_word <= bank_rdata[5];
+
+  for (genvar k = 0; k < 32; k++) begin : g_bus_byte
+    logic select_bank5;
+
+    (* keep *) always_ff @(posedge clk)
+      select_bank5 <= read_done[5];
+
+    assign bus_word[8*k +: 8] = select_bank5 ? bank5_word[8*k +: 8] : west_word[8*k +: 8];
+  end
 `else
-  assign west_word = load_write_enable ? load_write_data : bank_word[4];
+  assign bus_word = west_word;
 `endif
 
   always_comb begin
     for (int b = 0; b < 3; b++)
-      bank_wdata[b] = scratch_write ? scratch_data : west_word;
-    bank_wdata[3] = west_word;
+      bank_wdata[b] = scratch_write ? scratch_data : bus_word;
+    bank_wdata[3] = bus_word;
     bank_wdata[4] = load_write_data;
     bank_wdata[5] = load_write_data;
   end
@@ -145,7 +214,7 @@ module ctx_weight_fetch (
       read_done <= bank_ce[READ_BANKS-1:0] & ~bank_we[READ_BANKS-1:0];
   end
 
-  for (genvar b = 0; b < READ_BANKS; b++) begin : g_bank_word
+  for (genvar b = 0; b < 4; b++) begin : g_bank_word
     ctx_clock_gate u_bank_gate (
       .clk         (clk),
       .enable      (read_done[b]),
@@ -174,7 +243,7 @@ module ctx_weight_fetch (
                    ({256{select_word[1]}} & bank_word[1]) |
                    ({256{select_word[2]}} & bank_word[2]) |
                    ({256{select_word[3]}} & bank_word[3]) |
-                   ({256{select_word[4]}} & west_word);
+                   ({256{select_word[4]}} & bus_word);
   end
 
   assign weight_word = centre_word;
@@ -242,6 +311,7 @@ module ctx_weight_fetch (
       assert (!(scratch_write && read_valid && read_bank == 3'(scratch_bank_q)));
       assert (!(start_read && read_valid && read_bank == 3'(start_bank)));
       assert (!(load_write_enable && (read_valid || start_read || scratch_write)));
+      assert (!(load_write && (read_valid || start_read || scratch_write)));
     end
   end
 
