@@ -4,3 +4,4 @@ r02,2026-12-25,352267b,place,-142.2,-2284.8,184.8,429.1,,,,10319,,first placemen
 r03,2026-12-25,b44b0b2,function,,,,,,,,,,bench/coverage/mutants PASS; slice_cycles 56471
 r04,2026-12-25,b44b0b2,place,-147.5,-2703.2,177.5,429.1,,,,,,CI clean clone; chains stitched
 r05,2026-12-25,42fedca,cts,2.9,0.0,134.5,2085.7,-2.2,,,,,after tree and repair; 9 hold endpoints at FF
+r06,2026-12-25,e8420aa,place,16.7,0.0,164.0,428.7,,,,,66361,RTL fix of the worst paths
