@@ -13,7 +13,8 @@ modelled but its RTL unit is not written yet.
 
 ![Placed base revision: six SRAM columns, logic in the west, centre and east channels and the mid-height channel](doc/images/dimapur_ctx_place.png)
 
-The picture is the placed design of run R02 (commit 352267b).
+The picture is the placed design of run R02 (commit 352267b), before the
+RTL timing fix.
 
 ## Targets and measured results
 
@@ -21,11 +22,11 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| longest slice, `bench_slice_cycles` | 60,000 cycles | 56,463 (table 56,320) | `signoff --only bench`, commit 003dd65 |
-| bench, coverage, mutants | pass | PASS, PASS, PASS | `signoff --only mutants,coverage`, commit 003dd65 |
+| longest slice, `bench_slice_cycles` | 60,000 cycles | 56,466 (table 56,320) | `signoff --only bench`, commit e8420aa |
+| bench, coverage, mutants | pass | PASS; 99.8% lines and branches; 29/30 and 19/20 | `signoff --only bench,coverage,mutants`, commit e8420aa |
 | cells at synthesis | 47,000 planned | 65,950 (planned size corrected to 66,000) | R01 |
-| core_clk setup at SS, placed | WNS >= -50 ps before the tree | -147.5 ps, ideal clocks, chains stitched | R04 (clean clone, commit b44b0b2) |
-| core_clk setup at SS, after the tree | >= 0 | +2.9 ps | R05 |
+| core_clk setup at SS, placed | WNS >= -50 ps before the tree | +16.7 ps, ideal clocks, chains stitched | R06 (commit e8420aa) |
+| core_clk setup at SS, after the tree | >= 0 | +2.9 ps, on the RTL before the fix of R06 | R05 |
 | xb_clk / reg_clk setup at SS, after the tree | >= 0 | +134.5 ps / +2,085.7 ps | R05 |
 | hold at FF, after the tree | >= 0 | -2.2 ps, 9 endpoints (SS: +5.0 ps) | R05 |
 | utilization, free core area | 51% at freeze | 51.0% floorplan, 52.6% placed | R02 |
@@ -58,8 +59,8 @@ survivors that no test can reach, recorded in R03), the constraints of both
 modes, the flow through placement with scan chains and its CI check, and
 `signoff --early`. Open:
 
-- core_clk misses by 147.5 ps at placement (bound -50 ps); the clock-tree
-  stage repairs it to +2.9 ps at SS, with 9 hold endpoints at FF left;
+- the clock tree (R05, +2.9 ps at SS, 9 hold endpoints at FF) was built on
+  the RTL before the timing fix of R06 and has not been rerun;
 - routing, GDS and the full sign-off run have not yet run through on the
   design, so every layout, deck and final-netlist check stands in
   `signoff/pending`;
