@@ -65,6 +65,11 @@ modes, the flow through placement with scan chains and its CI check, and
   design, so every layout, deck and final-netlist check stands in
   `signoff/pending`;
 - the crossing entries of the sign-off configuration are not written;
+- `lat_ready` and `sci_ready` feed logic directly instead of a register at
+  the pin, and the worst placed path (+16.7 ps, R06) runs from `lat_ready`;
+  a registered-ready handshake is still to be designed;
+- the RTL assertions are not enabled in the bench build, and were run once
+  with `--assert` outside the project's make targets;
 - the LRP revision's RTL (`ctx_lrp`) is not written;
 - the outline is not frozen, and its aspect is 1.63 rather than 1.5, because
   the mid-height channel is capped at 12.4 um;
