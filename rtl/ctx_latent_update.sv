@@ -213,10 +213,13 @@ module ctx_latent_update (
   assign lat_pop     = lat_advance && lat_count != 2'd0;
   assign lat_push    = store_pulse && !(lat_advance && lat_count == 2'd0);
 
+  // A stored word is written to the free entry whether or not it is queued,
+  // so that lat_ready reaches no queue clock gate. A full queue always pops
+  // when a word arrives, and the popped entry is read at the same edge.
   for (genvar e = 0; e < LAT_DEPTH; e++) begin : g_lat
     ctx_clock_gate u_lat_gate (
       .clk         (clk),
-      .enable      (lat_push && lat_write == 2'(e)),
+      .enable      (store_pulse && lat_write == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (lat_entry_clk[e])
     );
