@@ -128,11 +128,18 @@ set_output_delay {*}$reg_ref -min 0    [get_ports scan_out[7]]
 
 # core_clk and reg_clk are asynchronous. Their only paths are the bridge
 # handshake into its synchronizers, the request and read words that the
-# handshake holds stable, and rst_n into its reg_clk synchronizer. Each is
-# bounded to one core_clk period, well inside the handshake's settling time.
+# handshake holds stable, and rst_n into its reg_clk synchronizer. The
+# handshake paths are bounded to one core_clk period, well inside its
+# settling time.
 
-# Acknowledge, read word and rst_n into the port side
+# Acknowledge and read word into the port side
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# rst_n reaches the port side only through the reg_clk reset synchronizer,
+# and the core is held in reset until that synchronizer reports it. Its input
+# delay counts from the core tree's mean arrival, which the latency-free bound
+# above leaves out, so it is bounded to one reg_clk period instead.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk]
 # No hold check into the port side, since the clocks are asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
