@@ -163,7 +163,7 @@ FORCE:
 .PHONY: signoff check-scan check-xbus check-vt check-final
 
 check-scan: $(BUILD_DIR)/6_final.odb
-	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt --work build/checks/scan_shift
+	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains_cts.txt --work build/checks/scan_shift
 
 check-xbus: $(BUILD_DIR)/6_final.odb
 	openroad -no_splash -exit -db $(BUILD_DIR)/6_final.odb scripts/check_xbus_stages.tcl

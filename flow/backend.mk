@@ -19,7 +19,8 @@ VIEW_CORNERS := slow fast
 # Clock tree and timing repair
 # ------------------------------------------------------------------------------
 
-CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl $(SDC_FUNC) $(SDC_SHIFT)
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/scan_chains.txt $(FLOW_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl \
+              $(SDC_FUNC) $(SDC_SHIFT)
 
 $(KEY_DIR)/cts.key: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stage_key,$(CTS_INPUTS))
@@ -29,7 +30,7 @@ $(BUILD_DIR)/4_cts.odb: $(KEY_DIR)/cts.key
 	@mkdir -p $(LOG_DIR)
 	rm -f $@ $(BUILD_DIR)/4_cts_func.odb
 	$(TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
-	@test -s $(BUILD_DIR)/4_cts_func.odb
+	@test -s $(BUILD_DIR)/4_cts_func.odb && test -s $(BUILD_DIR)/scan_chains_cts.txt
 	SHIFT_PASS=1 $(TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts_shift.log
 	@test -s $@
 

@@ -198,6 +198,36 @@ read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Root buffers at the clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder drives its root branches straight from the pin, whose
+# BUFx4 driver then gave 135 ps of slew and 40 ps between two branches. A
+# strong buffer beside each pin takes the branches over.
+set pin_buffer [[ord::get_db] findMaster $clock_root_buffer]
+foreach port {clk xb_clk} {
+    set bterm [$block findBTerm $port]
+    set net   [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set box   [$bterm getBBox]
+    set core  [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$pin_buffer getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$pin_buffer getHeight])}]
+    set buffer [odb::dbInst_create $block $pin_buffer ${port}_root]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set root_net [odb::dbNet_create $block ${port}_root_net]
+    $root_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $root_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Register port clock latency
 # ------------------------------------------------------------------------------
 
@@ -395,6 +425,8 @@ dict for {inst tap} $tap_of {
 
 # Some subtree roots land in full rows, beyond the default reach.
 detailed_placement -max_displacement {2000 400}
+
+source [file dirname [info script]]/scan_reorder.tcl
 estimate_parasitics -placement
 
 report_clock_latency -scenes slow > $report_dir/4_cts_latency_slow.rpt

@@ -48,12 +48,12 @@ if {$view_corner ne ""} {
 
     # write_timing_model adds the clock port's driving cell to every arc,
     # which hides hold at the parent. The view is written without drivers.
-    rename ::sta::set_driving_cell ::sta::set_driving_cell_kept
-    proc ::sta::set_driving_cell {args} {}
+    rename ::set_driving_cell ::set_driving_cell_kept
+    proc ::set_driving_cell {args} {}
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FUNC)
-    rename ::sta::set_driving_cell {}
-    rename ::sta::set_driving_cell_kept ::sta::set_driving_cell
+    rename ::set_driving_cell {}
+    rename ::set_driving_cell_kept ::set_driving_cell
 
     define_scene $view_corner -mode default -liberty [set ${view_corner}_libraries]
     set_parasitics

@@ -108,7 +108,6 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 
-pin_access
 tee -file $report_dir/5_route_global.rpt [list \
     global_route -congestion_iterations 100 -verbose \
         -congestion_report_file $report_dir/5_route_congestion.rpt]
