@@ -37,6 +37,14 @@ proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+proc overlap {box region} {
+    lassign $box    x0 y0 x1 y1
+    lassign $region left bottom right top
+    set width  [expr {min($x1, $right) - max($x0, $left)}]
+    set height [expr {min($y1, $top) - max($y0, $bottom)}]
+    return [expr {$width > 0 && $height > 0 ? $width * $height : 0}]
+}
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
@@ -45,6 +53,13 @@ proc um {value} {
 # floorplan. Placement adds port and repair buffers on top of that.
 set utilization_min 0.50
 set utilization_max 0.60
+
+# Channel rows above 65% leave too little room for the repair buffers and
+# the clock tree that follow placement.
+set channel_max     0.65
+
+set aspect_min      1.35
+set aspect_max      1.65
 set halo_max        0.5
 set signal_top      M7
 set supply_layers   {M8 M9}
@@ -140,6 +155,29 @@ check "constrained $mode" {
 if {$mode ne "func"} {
     puts [expr {$failures ? "CHECK FAIL ($failures)" : "CHECK PASS"}]
     exit [expr {$failures ? 1 : 0}]
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+check "aspect" {
+    set die     [$block getDieArea]
+    set width   [um [$die dx]]
+    set height  [um [$die dy]]
+    if {$width <= 0 || $height <= 0} {
+        error "die area is [$die dx] x [$die dy] dbu"
+    }
+    set ratio   [expr {$width / $height}]
+    set figures [format "die %.3f x %.3f um, %.1f um2, aspect %.3f" \
+        $width $height [expr {$width * $height}] $ratio]
+    if {$width < $height} {
+        fail "aspect" "$figures, long side north-south"
+    } elseif {$ratio < $aspect_min || $ratio > $aspect_max} {
+        fail "aspect" "$figures, outside $aspect_min to $aspect_max"
+    } else {
+        pass "aspect" "$figures, long side east-west"
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -317,7 +355,7 @@ check "utilization" {
         set area   [expr {[$master getWidth] * double([$master getHeight])}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } else {
+        } elseif {[$master getType] ne "CORE_SPACER"} {
             set cell_area [expr {$cell_area + $area}]
         }
     }
@@ -330,6 +368,122 @@ check "utilization" {
         fail "utilization" "$figures, outside [expr {100 * $utilization_min}] to [expr {100 * $utilization_max}]%"
     } else {
         pass "utilization" $figures
+    }
+}
+
+# Each channel is measured against its own row area, so the halos and the
+# strips beside the macros count as taken. A cell across a channel edge is
+# split by overlap. Fillers only take what placement left, so they are
+# left out.
+check "channels" {
+    set extent {}
+    foreach {column face wrappers} $columns {
+        set boxes {}
+        foreach wrapper $wrappers {
+            set inst [$block findInst $wrapper/u_ram]
+            if {$inst eq "NULL"} {
+                error "column $column lacks $wrapper"
+            }
+            lappend boxes [$inst getBBox]
+        }
+        lassign $boxes south north
+        dict set extent $column [list \
+            [expr {min([$south xMin], [$north xMin])}] [expr {max([$south xMax], [$north xMax])}] \
+            [$south yMax] [$north yMin]]
+    }
+
+    # Channels between the columns, and the gap over the columns
+    set regions {}
+    foreach {channel west east} {west A B centre C D east E F} {
+        set left  [lindex [dict get $extent $west] 1]
+        set right [lindex [dict get $extent $east] 0]
+        if {$right <= $left} {
+            error "the $channel channel has no width between columns $west and $east"
+        }
+        dict set regions $channel [list [list $left [$core yMin] $right [$core yMax]]]
+    }
+    dict for {column span} $extent {
+        lassign $span left right bottom top
+        if {$top <= $bottom} {
+            error "column $column has no gap at mid height"
+        }
+        dict lappend regions mid-height [list $left $bottom $right $top]
+    }
+
+    # Row and cell area per region
+    set row_area  {}
+    set cell_area {}
+    dict for {channel rects} $regions {
+        dict set row_area  $channel 0
+        dict set cell_area $channel 0
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict for {channel rects} $regions {
+            foreach rect $rects {
+                dict incr row_area $channel [overlap $box $rect]
+            }
+        }
+    }
+    set total    0
+    set unplaced 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign $box x0 y0 x1 y1
+        incr total [expr {($x1 - $x0) * ($y1 - $y0)}]
+        if {![$inst isPlaced]} {
+            incr unplaced
+            continue
+        }
+        dict for {channel rects} $regions {
+            foreach rect $rects {
+                dict incr cell_area $channel [overlap $box $rect]
+            }
+        }
+    }
+
+    # Table
+    set area_um2 [expr {double($dbu) * $dbu}]
+    puts [format "  %-10s %9s %9s %9s %9s %11s %11s %7s" \
+        channel "x0 um" "x1 um" "y0 um" "y1 um" "cells um2" "rows um2" "util %"]
+    set over {}
+    dict for {channel rects} $regions {
+        set x0 [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 0}]]
+        set y0 [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 1}]]
+        set x1 [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 2}]]
+        set y1 [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 3}]]
+        set rows  [dict get $row_area $channel]
+        set cells [dict get $cell_area $channel]
+        if {$rows == 0} {
+            error "the $channel channel holds no rows"
+        }
+        set utilization [expr {double($cells) / $rows}]
+        puts [format "  %-10s %9.3f %9.3f %9.3f %9.3f %11.1f %11.1f %7.1f" \
+            $channel [um $x0] [um $x1] [um $y0] [um $y1] \
+            [expr {$cells / $area_um2}] [expr {$rows / $area_um2}] [expr {100 * $utilization}]]
+        if {$utilization > $channel_max} {
+            lappend over [format "%s %.1f%%" $channel [expr {100 * $utilization}]]
+        }
+    }
+    set inside [tcl::mathop::+ {*}[dict values $cell_area]]
+    set rows   [tcl::mathop::+ {*}[dict values $row_area]]
+    puts [format "  %-10s %9s %9s %9s %9s %11.1f %11.1f %7.1f" all "" "" "" "" \
+        [expr {$inside / $area_um2}] [expr {$rows / $area_um2}] [expr {100.0 * $inside / $rows}]]
+
+    if {$unplaced} {
+        fail "channels" "$unplaced cells are not placed"
+    } elseif {$inside != $total} {
+        fail "channels" [format "%.1f um2 of cells lie outside the channels" [expr {($total - $inside) / $area_um2}]]
+    } elseif {[llength $over]} {
+        fail "channels" "[join $over {, }] of row area, over [expr {100 * $channel_max}]%"
+    } else {
+        pass "channels" "every channel at most [expr {100 * $channel_max}]% of its row area"
     }
 }
 
