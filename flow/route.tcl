@@ -215,7 +215,8 @@ check_antennas -report_file $report_dir/5_route_antenna.rpt
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-set_thread_count 8
+# Detailed routing is most of the run, and memory allows more threads here.
+set_thread_count 12
 
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
