@@ -26,6 +26,13 @@ module ctx_latent_update (
   output logic [255:0] latent_word,
   output logic         store_pulse,
   output logic [3:0]   store_write,
+`ifdef CTX_LRP
+  input  logic         lrp_request,
+  input  logic [7:0]   lrp_addr,
+  input  logic [255:0] lrp_word,
+  output logic         lrp_grant,
+  output logic         lat_release,
+`endif
   output logic         lat_last
 );
 
@@ -61,6 +68,10 @@ module ctx_latent_update (
   logic                         lat_push;
   logic                         lat_pop;
   logic                         lat_clk;
+
+`ifdef CTX_LRP
+  logic                         lat_store;
+`endif
 
   // ==========================================================================
   // Mean queue
@@ -129,7 +140,11 @@ module ctx_latent_update (
 
   // Outstanding positions and committed latents
   assign waiting_next   = waiting + 4'(sci_sent) - 4'(sym_accept);
+`ifdef CTX_LRP
+  assign committed_next = committed + 3'(lat_store) - 3'(lat_accept);
+`else
   assign committed_next = committed + 3'(sym_accept) - 3'(lat_accept);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,11 +160,20 @@ module ctx_latent_update (
     if (port_rst)
       sym_ready <= 1'b0;
     else
+`ifdef CTX_LRP
+      sym_ready <= waiting_next != 4'd0 && !sym_accept;
+`else
       sym_ready <= waiting_next != 4'd0 && committed_next != 3'd4 && !sym_accept;
+`endif
   end
 
+`ifdef CTX_LRP
+  // Last latent beat of the tile, taken only after the last LRP store
+  assign lat_last = lat_accept && committed == 3'd1;
+`else
   // Last latent beat of the tile, once no symbol can arrive any more
   assign lat_last = lat_accept && committed == 3'd1 && !sym_ready;
+`endif
 
   // ==========================================================================
   // Latent and plane store
@@ -168,6 +192,34 @@ module ctx_latent_update (
     end
   end
 
+`ifdef CTX_LRP
+  // A corrected word of the LRP pass takes the plane in a cycle with no
+  // symbol store, so a returned symbol is never held back by it.
+  assign lrp_grant = lrp_request && !sym_take;
+
+  ctx_clock_gate u_latent_gate (
+    .clk         (clk),
+    .enable      (sym_take || lrp_grant),
+    .test_enable (scan_en),
+    .gated_clk   (latent_clk)
+  );
+
+  always_ff @(posedge latent_clk)
+    latent_word <= lrp_grant ? lrp_word : latent_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_pulse <= 1'b0;
+      lat_store   <= 1'b0;
+      store_write <= '0;
+    end else begin
+      store_pulse <= sym_take;
+      lat_store   <= lrp_grant;
+      for (int t = 0; t < 4; t++)
+        store_write[t] <= (sym_take || lrp_grant) && slice == 2'(t);
+    end
+  end
+`else
   ctx_clock_gate u_latent_gate (
     .clk         (clk),
     .enable      (sym_take),
@@ -188,6 +240,7 @@ module ctx_latent_update (
         store_write[t] <= sym_take && slice == 2'(t);
     end
   end
+`endif
 
   // Positions are stored in decode order: anchors, then non-anchors.
   always_ff @(posedge clk) begin
@@ -197,21 +250,34 @@ module ctx_latent_update (
       store_index <= store_index + 9'd1;
   end
 
+`ifdef CTX_LRP
+  always_ff @(posedge clk)
+    if (sym_take || lrp_grant)
+      store_addr <= lrp_grant ? lrp_addr :
+                    {store_index[6:3], store_index[2:0], store_index[3] ^ store_index[7]};
+`else
   always_ff @(posedge clk)
     if (sym_take)
       store_addr <= {store_index[6:3], store_index[2:0], store_index[3] ^ store_index[7]};
+`endif
 
   assign mean_release = sym_take;
 
   // ==========================================================================
   // Latents out
-  // The output register and a queue of three entries hold four beats.
+  // The output register and a queue of three entries hold four beats. In
+  // the LRP revision they carry the corrected words of the LRP pass, and
+  // symbol stores are not sent.
   // ==========================================================================
 
   assign lat_accept  = lat_valid && lat_ready;
   assign lat_advance = !lat_valid || lat_ready;
   assign lat_pop     = lat_advance && lat_count != 2'd0;
+`ifdef CTX_LRP
+  assign lat_push    = lat_store && !(lat_advance && lat_count == 2'd0);
+`else
   assign lat_push    = store_pulse && !(lat_advance && lat_count == 2'd0);
+`endif
 
   // A stored word is written to the free entry whether or not it is queued,
   // so that lat_ready reaches no queue clock gate. A full queue always pops
@@ -219,7 +285,11 @@ module ctx_latent_update (
   for (genvar e = 0; e < LAT_DEPTH; e++) begin : g_lat
     ctx_clock_gate u_lat_gate (
       .clk         (clk),
+`ifdef CTX_LRP
+      .enable      (lat_store && lat_write == 2'(e)),
+`else
       .enable      (store_pulse && lat_write == 2'(e)),
+`endif
       .test_enable (scan_en),
       .gated_clk   (lat_entry_clk[e])
     );
@@ -260,8 +330,22 @@ module ctx_latent_update (
     if (port_rst)
       lat_valid <= 1'b0;
     else if (lat_advance)
+`ifdef CTX_LRP
+      lat_valid <= lat_count != 2'd0 || lat_store;
+`else
       lat_valid <= lat_count != 2'd0 || store_pulse;
+`endif
   end
+
+`ifdef CTX_LRP
+  // Accepted beats free their places in the sequencer's count.
+  always_ff @(posedge clk) begin
+    if (rst)
+      lat_release <= 1'b0;
+    else
+      lat_release <= lat_accept;
+  end
+`endif
 
   // ==========================================================================
   // Checks
@@ -271,6 +355,9 @@ module ctx_latent_update (
     if (!rst) begin
       assert (!(lat_push && lat_count == 2'd3 && !lat_pop));
       assert (!(sym_accept && waiting == 4'd0));
+`ifdef CTX_LRP
+      assert (!(lat_store && lat_count == 2'd3));
+`endif
     end
   end
 

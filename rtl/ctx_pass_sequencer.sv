@@ -66,6 +66,11 @@ module ctx_pass_sequencer (
   input  logic        sci_sent,
   input  logic        mean_release,
   input  logic        store_pulse,
+`ifdef CTX_LRP
+  input  logic        lrp_last,
+  input  logic        lrp_release,
+  output logic        consume_lrp,
+`endif
   input  logic        lat_last
 );
 
@@ -95,7 +100,12 @@ module ctx_pass_sequencer (
     WALK_LAYER1,
     WALK_JOB,
     WALK_MEAN,
+`ifdef CTX_LRP
+    WALK_SCALE,
+    WALK_LRP
+`else
     WALK_SCALE
+`endif
   } walk_state_t;
 
   // One word of 32 steps
@@ -231,6 +241,14 @@ module ctx_pass_sequencer (
   logic                    scratch_upper;
   logic [10:0]             scratch_place;
 
+`ifdef CTX_LRP
+  logic                    lrp_phase;
+  logic                    word_lrp_check;
+  logic [7:0]              word_lrp_index;
+  logic                    lrp_start;
+  logic [2:0]              lrp_reserved;
+`endif
+
   // ==========================================================================
   // Tile and slice
   // The last latent beat is seen a cycle after it transfers. A waiting tile
@@ -248,7 +266,11 @@ module ctx_pass_sequencer (
   assign next_buffer_ready = tile_state == TILE_IDLE ? buffer_ready : hp_full[!read_buffer];
   assign tile_start        = (tile_state == TILE_IDLE || tile_end) && next_buffer_ready &&
                              run && wset_ok && !load_open;
+`ifdef CTX_LRP
+  assign slice_done        = tile_state == TILE_RUN && lrp_last;
+`else
   assign slice_done        = tile_state == TILE_RUN && store_pulse && stored_count == 9'd255;
+`endif
   assign restart           = tile_start || (slice_done && slice != 2'd3);
   assign slice_start       = restart;
   assign busy              = tile_state != TILE_IDLE;
@@ -399,6 +421,17 @@ module ctx_pass_sequencer (
         token.kind   = KIND_JOB;
         read_plane   = 2'd0;
       end
+`ifdef CTX_LRP
+      WALK_LRP: begin
+        token.source = walk_slot[0] ? SOURCE_PLANE : SOURCE_HP;
+        token.bank   = 3'd5;
+        token.base   = {slice, walk_slot[0]};
+        token.first  = !walk_slot[0];
+        token.last   = walk_slot[0];
+        token.kind   = KIND_JOB;
+        read_addr    = walk_index[7:0];
+      end
+`endif
       WALK_MEAN: begin
         token.source = SOURCE_HIDDEN;
         token.bank   = 3'd4;
@@ -446,6 +479,18 @@ module ctx_pass_sequencer (
           walk_slot_next = 3'd1;
       end
       WALK_MEAN: walk_state_next = WALK_SCALE;
+`ifdef CTX_LRP
+      WALK_LRP: begin
+        if (!walk_slot[0]) begin
+          walk_slot_next = 3'd1;
+        end else if (walk_index[7:0] == 8'd255) begin
+          walk_state_next = WALK_IDLE;
+        end else begin
+          walk_index_next = walk_index + 9'd1;
+          walk_slot_next  = 3'd0;
+        end
+      end
+`endif
       default:   next_position   = 1'b1;
     endcase
 
@@ -467,7 +512,13 @@ module ctx_pass_sequencer (
 
     if (next_position) begin
       if (walk_index == 9'd256) begin
+`ifdef CTX_LRP
+        walk_state_next = WALK_LRP;
+        walk_index_next = 9'd0;
+        walk_slot_next  = 3'd0;
+`else
         walk_state_next = WALK_IDLE;
+`endif
       end else if (walk_index == 9'd255) begin
         walk_state_next = WALK_MEAN;
         walk_index_next = 9'd256;
@@ -501,6 +552,17 @@ module ctx_pass_sequencer (
     end
   end
 
+`ifdef CTX_LRP
+  // An LRP word of the current plane waits for its position, whose decode
+  // index is the position halved, plus 128 at a non-anchor.
+  always_ff @(posedge clk) begin
+    if (slot_valid) begin
+      word_lrp_check <= walk_state == WALK_LRP && walk_slot[0];
+      word_lrp_index <= {walk_index[0] ^ walk_index[4], walk_index[7:1]};
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_state <= WALK_IDLE;
@@ -527,6 +589,10 @@ module ctx_pass_sequencer (
                                    !(word_check && {2'b00, word_neighbour} >= stored_count);
       default:      source_ready = 1'b1;
     endcase
+`ifdef CTX_LRP
+    if (word_lrp_check && {1'b0, word_lrp_index} >= stored_count)
+      source_ready = 1'b0;
+`endif
   end
 
   assign emit = word_valid && token_count != 4'(QUEUE_DEPTH + 1) && source_ready;
@@ -537,7 +603,21 @@ module ctx_pass_sequencer (
   assign plane_read_plane = word_plane;
   assign plane_read_addr  = word_addr;
 
+`ifdef CTX_LRP
+  // The LRP pass lasts from the walker's first LRP word to the end of the
+  // slice.
+  always_ff @(posedge clk) begin
+    if (rst || restart)
+      lrp_phase <= 1'b0;
+    else if (emit && word_next_state == WALK_LRP)
+      lrp_phase <= 1'b1;
+  end
+
+  assign walk_pass = lrp_phase ? PASS_LRP :
+                     walk_index[8] || walk_index[7] ? PASS_NONANCHOR : PASS_ANCHOR;
+`else
   assign walk_pass = walk_index[8] || walk_index[7] ? PASS_NONANCHOR : PASS_ANCHOR;
+`endif
   assign pass      = busy && walk_pass == PASS_NONANCHOR;
   assign lrp_pass  = busy && walk_pass == PASS_LRP;
 
@@ -601,6 +681,10 @@ module ctx_pass_sequencer (
         end
       endcase
     end
+`ifdef CTX_LRP
+    if (lrp_start && lrp_reserved == 3'd4)
+      start_ok = 1'b0;
+`endif
   end
 
   assign issue = head_valid && start_ok;
@@ -683,6 +767,16 @@ module ctx_pass_sequencer (
     end
   end
 
+`ifdef CTX_LRP
+  always_ff @(posedge clk) begin
+    if (rst)
+      consume_lrp <= 1'b0;
+    else
+      consume_lrp <= stage_valid[2] && stage_step[2].source == SOURCE_PLANE &&
+                     stage_step[2].kind == KIND_JOB && lrp_phase;
+  end
+`endif
+
   // Result places
   always_ff @(posedge clk) begin
     if (rst)
@@ -691,6 +785,19 @@ module ctx_pass_sequencer (
       mean_reserved <= mean_reserved + 4'(issue && issue_first && head.kind == KIND_MEAN)
                                      - 4'(mean_release);
   end
+
+`ifdef CTX_LRP
+  // A position of the LRP pass holds a place of the latents output queue
+  // from its first step until its beat is accepted.
+  assign lrp_start = issue_first && lrp_phase && head.kind == KIND_JOB && head.first;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lrp_reserved <= '0;
+    else
+      lrp_reserved <= lrp_reserved + 3'(issue && lrp_start) - 3'(lrp_release);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -840,6 +947,10 @@ module ctx_pass_sequencer (
       assert (!(start_landed && start_ready));
       assert (mean_reserved <= 4'd8);
       assert (!(start_advance && start_target[10] == start_upper));
+`ifdef CTX_LRP
+      assert (lrp_reserved <= 3'd4);
+      assert (!(lrp_last && stored_count != 9'd256));
+`endif
     end
   end
 

@@ -184,6 +184,17 @@ module dimapur_ctx (
   logic [3:0][255:0]   plane_wdata;
   logic [3:0][255:0]   plane_rdata;
 
+`ifdef CTX_LRP
+  logic                scratch_result;
+  logic                consume_lrp;
+  logic                lrp_request;
+  logic [7:0]          lrp_addr;
+  logic [255:0]        lrp_word;
+  logic                lrp_grant;
+  logic                lrp_last;
+  logic                lrp_release;
+`endif
+
   // Scan chains are stitched at insertion.
   assign scan_out = '0;
 
@@ -351,6 +362,11 @@ module dimapur_ctx (
     .sci_sent            (sci_sent),
     .mean_release        (mean_release),
     .store_pulse         (store_pulse),
+`ifdef CTX_LRP
+    .lrp_last            (lrp_last),
+    .lrp_release         (lrp_release),
+    .consume_lrp         (consume_lrp),
+`endif
     .lat_last            (lat_last)
   );
 
@@ -485,7 +501,11 @@ module dimapur_ctx (
     .hidden_done        (hidden_done),
     .result_word        (result_word),
     .mean_word_valid    (mean_word_valid),
+`ifdef CTX_LRP
+    .scratch_write_next (scratch_result),
+`else
     .scratch_write_next (scratch_write_next),
+`endif
     .sci_valid          (sci_valid),
     .sci_ready          (sci_ready),
     .sci_data           (sci_data),
@@ -513,8 +533,40 @@ module dimapur_ctx (
     .latent_word      (latent_word),
     .store_pulse      (store_pulse),
     .store_write      (store_write),
+`ifdef CTX_LRP
+    .lrp_request      (lrp_request),
+    .lrp_addr         (lrp_addr),
+    .lrp_word         (lrp_word),
+    .lrp_grant        (lrp_grant),
+    .lat_release      (lrp_release),
+`endif
     .lat_last         (lat_last)
   );
+
+`ifdef CTX_LRP
+  // LRP sums drain as job results. Their scratch writes are dropped, since
+  // no job runs during an LRP pass.
+  assign scratch_write_next = scratch_result && !lrp_pass;
+
+  ctx_lrp u_lrp (
+    .clk            (clk),
+    .rst            (core_rst),
+    .scan_en        (scan_en),
+    .slice_start    (slice_start),
+    .shift_lrp      (shift_lrp),
+    .lrp_pass       (lrp_pass),
+    .drain_valid    (drain_valid),
+    .drain_kind     (drain_kind),
+    .drain_value    (drain_value),
+    .consume_lrp    (consume_lrp),
+    .plane_byte     (plane_byte),
+    .store_request  (lrp_request),
+    .store_addr     (lrp_addr),
+    .corrected_word (lrp_word),
+    .store_grant    (lrp_grant),
+    .lrp_last       (lrp_last)
+  );
+`endif
 
   // ==========================================================================
   // Memories
@@ -653,7 +705,11 @@ module dimapur_ctx (
   logic [2:0] symbol_open;
 
   assign symbol_accept = sym_valid && sym_ready;
+`ifdef CTX_LRP
+  assign latent_write  = plane_ce[slice] && plane_we[slice] && store_pulse;
+`else
   assign latent_write  = plane_ce[slice] && plane_we[slice];
+`endif
 
   always_comb begin
     symbol_open = symbol_age[2:0];

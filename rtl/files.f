@@ -12,5 +12,6 @@ rtl/ctx_weight_fetch.sv
 rtl/ctx_operand_fetch.sv
 rtl/ctx_requant.sv
 rtl/ctx_latent_update.sv
+rtl/ctx_lrp.sv
 rtl/ctx_pass_sequencer.sv
 rtl/dimapur_ctx.sv
