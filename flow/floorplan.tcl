@@ -207,6 +207,14 @@ set gap_max     12.0
 # A channel must hold a VDD and a VSS strap of the 10.8 um M9 pitch.
 set channel_min 12.0
 
+# Frozen at RTL freeze from the base revision's sizing, so that the LRP
+# revision keeps the outline, macro places, pins and grid. Rows, and sites of
+# the core and of the west and centre channels; the east channel takes the
+# rest.
+set frozen_rows          668
+set frozen_sites         5498
+set frozen_channel_sites {west 222 centre 1040}
+
 # The first pass measures the taps of a provisional outline, and the second
 # sizes the outline with them.
 set tap_area 0.0
@@ -256,6 +264,18 @@ foreach pass {1 2} {
     set core_raw [expr {6 * $sram_w + [tcl::mathop::+ {*}[dict values $channel_width]]}]
     set core_w   [expr {$site_w * ceil($core_raw / $site_w - 1e-6)}]
     dict set channel_width east [expr {[dict get $channel_width east] + $core_w - $core_raw}]
+
+    # The frozen outline replaces the sizing above once the taps are counted.
+    if {$pass == 2} {
+        set rule_core [list $core_w $core_h]
+        set core_h    [expr {$frozen_rows * $row_h}]
+        set core_w    [expr {$site_w * $frozen_sites}]
+        foreach channel {west centre} {
+            dict set channel_width $channel [expr {$site_w * [dict get $frozen_channel_sites $channel]}]
+        }
+        dict set channel_width east [expr {$core_w - 6 * $sram_w - [dict get $channel_width west] \
+                                               - [dict get $channel_width centre]}]
+    }
 
     set x $margin
     foreach place $layout {
@@ -376,7 +396,9 @@ set tap_area  [expr {$tap_count * [$tap_master_db getWidth] * [$tap_master_db ge
 set core_area [expr {$core_w * $core_h}]
 set free_area [expr {$core_area - $sram_area}]
 
-puts [format "Die:         %.3f x %.3f um" $die_w $die_h]
+puts [format "Rule:        core %.3f x %.3f um at %.0f%% (the frozen outline is used)" \
+    {*}$rule_core [expr {100 * $utilization}]]
+puts [format "Die:         %.3f x %.3f um, %.1f um2" $die_w $die_h [expr {$die_w * $die_h}]]
 puts [format "Core:        %.3f x %.3f um, %.1f um2, aspect %.2f" $core_w $core_h $core_area [expr {$core_w / $core_h}]]
 puts [format "Gap:         %.3f um at mid height" [expr {$core_h - 2 * $sram_h}]]
 puts [format "Macros:      %.1f um2" $sram_area]
