@@ -95,7 +95,9 @@ one beat of 32 scale indices on ``sci`` and expects one beat of 32 symbols on
 positions by order alone. The entropy decoder may accept up to 8 index beats
 ahead of the symbols that it returns; the block sends no further index beat
 while 8 positions wait for their symbols. ``sym_ready`` is high only while at
-least one position waits for its symbols and the latents output has room.
+least one position waits for its symbols and, at base, the latents output
+has room. In the LRP revision symbols are stored without being sent, so
+``sym_ready`` does not depend on ``lat_ready``.
 
 At base, with ``lat_ready`` high and no latent beat waiting, the latents of a
 position are stored and presented on ``lat`` within 4 cycles after its symbol
@@ -110,9 +112,10 @@ cycles.
 At base the block sends one latent beat for every position, in decode order,
 when the position's latents are stored. In the LRP revision it sends them,
 corrected, during the LRP pass of each slice, in ascending ``p``. A tile gives
-1,024 latent beats in both revisions. While ``lat_ready`` is low the block
-keeps storing latents until its output queue of 4 beats is full, and then holds
-``sym_ready`` low.
+1,024 latent beats in both revisions. At base, while ``lat_ready`` is low the
+block keeps storing latents until its output queue of 4 beats is full, and then
+holds ``sym_ready`` low. In the LRP revision it holds at most 4 corrected
+positions in flight, and the LRP pass waits while they are not taken.
 
 2.6 Crossing bus
 ----------------

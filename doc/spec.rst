@@ -495,4 +495,26 @@ block's ports with the model.
 9. Frozen figures
 =================
 
-The outline is not frozen yet.
+The RTL was frozen at commit 1051fd7 (base revision) and e34f8a1 (LRP
+revision, which adds only code under ``CTX_LRP``). After the freeze an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit. The outline below is what the 51% rule of section 7.1 gives for the
+base revision at the freeze, and it is fixed in the floorplan script.
+
+The frozen outline is given in the following table.
+
+=============================  ==================================================
+Figure                         Value
+=============================  ==================================================
+die                            299.052 x 182.520 um, 54,583.0 um2 (aspect 1.64)
+core                           296.892 x 180.360 um, 668 rows of 0.27 um
+core area outside the macros   20,031.4 um2
+west, centre, east channel     11.988, 56.160 and 29.244 um wide
+mid-height channel             12.360 um
+base fill at the floorplan     51.01% (cells with scan and taps)
+LRP fill in the same outline   53.85%
+=============================  ==================================================
+
+The outline is longer than 1.5:1 because the mid-height channel is held at
+12 um at most. A wider one stays half empty over the macros while the
+channels fill up, so the area goes to the channels instead.
