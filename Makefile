@@ -69,7 +69,7 @@ RTL_INPUTS = $(RTL_LIST) $(shell find $(dir $(RTL_LIST)) -type f 2>/dev/null | s
 
 $(KEY_DIR)/synth.key: FORCE
 	@test -f $(RTL_LIST) || { echo "missing $(RTL_LIST)"; exit 1; }
-	$(call stage_key,$(RTL_INPUTS) flow/config.mk,$(SYNTH_DONT_USE))
+	$(call stage_key,$(RTL_INPUTS) flow/config.mk,$(strip $(SYNTH_DONT_USE) $(VERILOG_DEFINES)))
 
 $(NETLIST): $(KEY_DIR)/synth.key
 	@mkdir -p $(LOG_DIR)
@@ -142,6 +142,7 @@ test-model:
 
 test-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN)_lrp.toml --only design,bench --out build/signoff/function_lrp
 
 check-xstate:
 	scripts/xstate_sim.sh -w build/checks/xstate
@@ -153,6 +154,22 @@ test: test-model test-function check-xstate
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------------------
+# LRP revision
+# ------------------------------------------------------------------------------
+
+# The LRP revision is synthesized with CTX_LRP into a folder of its own and
+# floorplanned in the frozen outline, whose fill the floorplan log gives.
+LRP_BUILD_DIR := build/$(DESIGN)_lrp
+
+.PHONY: lrp-fit test-lrp
+lrp-fit:
+	$(MAKE) --no-print-directory floorplan BUILD_DIR=$(LRP_BUILD_DIR) VERILOG_DEFINES='-D CTX_LRP'
+	@grep -E '^(Rule|Die|Core|Free area|Utilization):' $(LRP_BUILD_DIR)/logs/2_floorplan.log
+
+test-lrp:
+	signoff run signoff/$(DESIGN)_lrp.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_lrp
 
 FORCE:
 

@@ -37,9 +37,11 @@ The findings and their coverage are listed in the table below.
      - A 256-bit map of the current slice's stored positions holds back every
        read of that slice's plane (neighbor gather and LRP) until the position
        is stored (Specification, section 4.2).
-     - Bench run ``backpressure``: the decoder holds slice 0's last non-anchor
-       for 20,000 cycles, then latents and slice 1 are checked against the
-       model. The LRP pass itself is not built yet, so the LRP case is open.
+     - Bench run ``backpressure`` in both revisions: the decoder holds slice
+       0's last non-anchor for 20,000 cycles, then latents and slice 1 are
+       checked against the model. In the LRP revision the run failed on a
+       scratch copy of the RTL without the wait for stored positions (p = 254
+       of slice 0 sent uncorrected).
    * - R2
      - LANES = 24 or 28: each group of 32 outputs needs two rounds, so slice
        time doubles (slice 3 129,024 cycles, not 86,016) and one weight word
@@ -66,8 +68,9 @@ The findings and their coverage are listed in the table below.
      - One 256-bit west-to-centre bus carries bank 4 and 5 reads while
        running and weight writes while idle (about 800 wires). M5 straps join
        the SRAM stripes, and via stacks stand only under the M8 straps.
-     - Global-route congestion over columns B to E in the first routed run's
-       record (not yet routed).
+     - Global-route congestion between macro edges (``5_route_congestion_map``
+       of flow/route.tcl) in run record R08, and the global route's overflow,
+       which must be zero before detailed routing.
    * - R5
      - With 2 um row halos at every macro edge and an unusable 8 um strip,
        the cells fill the channel rows to 65 to 71%, not 51%.
@@ -75,8 +78,10 @@ The findings and their coverage are listed in the table below.
      - Columns abut the north and south core edges, and their gap is an
        east-west channel. Halos at pin edges are at most 0.5 um. Channel
        widths follow each channel's synthesized area.
-     - ``scripts/check_floorplan.tcl`` (utilization over the free core area and
-       per channel) on the placed database, and the placement density picture.
+     - ``scripts/check_floorplan.tcl``: checks ``utilization`` (free core
+       area) and ``channels`` (each channel's row area, at most 65%) on the
+       placed database in CI and on the final one in ``make signoff``, and the
+       placement density picture of ``make place``.
    * - R6
      - 258 symbol pins over an 18 um east channel: M5 has only 187 pin slots
        there.
