@@ -177,7 +177,12 @@ FORCE:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff check-scan check-xbus check-vt check-final
+.PHONY: signoff check-scan check-xbus check-vt check-final check-assert
+
+# The bench of each revision with the RTL assertions built in explicitly
+check-assert:
+	scripts/assert_bench.sh designs/$(DESIGN).json build/checks/assert_base
+	scripts/assert_bench.sh designs/$(DESIGN)_lrp.json build/checks/assert_lrp
 
 check-scan: $(BUILD_DIR)/6_final.odb
 	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains_cts.txt --work build/checks/scan_shift
@@ -194,7 +199,7 @@ check-final: $(BUILD_DIR)/6_final.odb
 	CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_MODE=shift $(OPENROAD) scripts/check_floorplan.tcl
 
 # Every stage to GDS, the full sign-off and the project's own checks
-signoff: final gds check-xstate check-scan check-xbus check-vt check-final
+signoff: final gds check-xstate check-assert check-scan check-xbus check-vt check-final
 	signoff run signoff/$(DESIGN).toml
 
 -include tb/bench.mk

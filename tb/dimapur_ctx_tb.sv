@@ -1399,13 +1399,16 @@ module dimapur_ctx_tb;
     wait_cycles(3000);
     sci_pause = 0;
 
-    // Latents held back until the queue is full
+    // Latents held back in the anchor pass
     wait_count(SCI, 80, 20000, "index beats");
     lat_pause = 1;
     sym_before = sym_total;
     wait_cycles(4000);
     if (!LRP && sym_total - sym_before > LATENT_QUEUE + 1)
       fail($sformatf("%0d symbol beats accepted while lat_ready was low", sym_total - sym_before));
+    if (LRP && sym_total - sym_before <= LATENT_QUEUE + 1)
+      fail($sformatf("%0d symbol beats accepted in 4000 cycles of lat_ready low, as if symbols waited for the latents port",
+                     sym_total - sym_before));
     lat_pause = 0;
 
     // A slow decoder that holds eight positions
@@ -1418,8 +1421,46 @@ module dimapur_ctx_tb;
 
     // The last non-anchor of slice 0 held for 20,000 cycles, then slice 1
     wait_count(SCI, 256, 60000, "the last index beat of slice 0");
-    wait_count(LAT, 512, 160000, "the latents of slice 1");
+
+    // Long latent holds in slice 1, random stalls between them
+    wait_count(LAT, 300, 160000, "latent beats of slice 1");
+    hold_latents(3000);
+    lat_stall_percent = 80;
+    wait_count(LAT, 400, 100000, "latent beats of slice 1");
+    hold_latents(5000);
+    wait_count(LAT, 512, 100000, "the latents of slice 1");
+    lat_stall_percent = 0;
     hold_beat = -1;
+  endtask
+
+  // lat_ready low for a number of cycles, then high for 32. In the LRP pass
+  // a position takes 64 array cycles, so every beat of the first 32 cycles
+  // was already in flight when lat_ready rose.
+  task automatic hold_latents(int cycles);
+    longint sym_before = sym_total;
+    longint sci_before = sci_total;
+    longint lat_before;
+    longint symbols_held;
+    int     stall_percent = lat_stall_percent;
+    lat_pause = 1;
+    wait_cycles(cycles);
+    symbols_held = sym_total - sym_before;
+    if (!LRP && symbols_held > LATENT_QUEUE + 1)
+      fail($sformatf("%0d symbol beats accepted while lat_ready was low", symbols_held));
+    if (LRP && sci_total != sci_before)
+      fail($sformatf("%0d index beats of the next slice while its LRP pass waited for lat_ready",
+                     sci_total - sci_before));
+
+    lat_stall_percent = 0;
+    lat_pause = 0;
+    lat_before = lat_total;
+    wait_cycles(32);
+    if (LRP && lat_total - lat_before > LATENT_QUEUE)
+      fail($sformatf("%0d latent beats in the 32 cycles after lat_ready rose, over %0d positions in flight",
+                     lat_total - lat_before, LATENT_QUEUE));
+    $display("latents held for %0d cycles: %0d symbol beats accepted, %0d latent beats in the next 32 cycles",
+             cycles, symbols_held, lat_total - lat_before);
+    lat_stall_percent = stall_percent;
   endtask
 
   // ===========================================================================
