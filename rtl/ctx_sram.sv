@@ -13,6 +13,9 @@ module ctx_sram (
 
   // Read data is valid only in the cycle after an access with ce high, since the
   // macro drives X on its output otherwise.
+  // Kept here as well as on the bank-5 wrapper, since a flattening reader
+  // drops the wrapper's attribute and then the unread macro.
+  (* keep *)
   fakeram7_256x256 u_ram (
     .clk     (clk),
     .ce_in   (ce),
