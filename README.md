@@ -7,31 +7,43 @@ multiply-accumulate array runs a two-layer 1x1 network over the hyperprior and
 the earlier slices and gives 32 means and 32 scale indices. The symbols
 returned by the entropy decoder are added to the means, stored in twelve
 256 x 256 SRAMs and sent out. The block is one flat ASAP7 macro at 1.0 GHz
-(SS, 0.63 V, 100 C). This repository builds the base revision. The LRP
-revision (latent residual prediction, define `CTX_LRP`) is specified and
-modelled but its RTL unit is not written yet.
+(SS, 0.63 V, 100 C). It comes in two revisions from one RTL tree: the base,
+and LRP (latent residual prediction, Verilog define `CTX_LRP`), which share
+the outline, pins, macro places and power grid. This repository takes the base
+revision to GDS; the LRP revision is built and checked up to its fit in the
+frozen outline.
 
-![Placed base revision: six SRAM columns, logic in the west, centre and east channels and the mid-height channel](doc/images/dimapur_ctx_place.png)
+![Placed base revision of the frozen RTL: six SRAM columns, logic in the west, centre and east channels and the mid-height channel](doc/images/dimapur_ctx_place.png)
 
-The picture is the placed design of run R02 (commit 352267b), before the
-RTL timing fix.
+The picture is the placed design of the frozen RTL (commit 1051fd7, the
+placement of run R07). The global-route congestion map of run R08 is in
+`doc/images/dimapur_ctx_congestion.png`.
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Runs are recorded in `runs/`.
+Each figure names the run that gave it. Runs are recorded in `runs/`, and
+`runs/runs.csv` lists them. Figures of the SRAMs rest on their typical-only
+model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| longest slice, `bench_slice_cycles` | 60,000 cycles | 56,466 (table 56,320) | `signoff --only bench`, commit e8420aa |
-| bench, coverage, mutants | pass | PASS; 99.8% lines and branches; 29/30 and 19/20 | `signoff --only bench,coverage,mutants`, commit e8420aa |
-| cells at synthesis | 47,000 planned | 65,950 (planned size corrected to 66,000) | R01 |
-| core_clk setup at SS, placed | WNS >= -50 ps before the tree | +16.7 ps, ideal clocks, chains stitched | R06 (commit e8420aa) |
-| core_clk setup at SS, after the tree | >= 0 | +2.9 ps, on the RTL before the fix of R06 | R05 |
-| xb_clk / reg_clk setup at SS, after the tree | >= 0 | +134.5 ps / +2,085.7 ps | R05 |
-| hold at FF, after the tree | >= 0 | -2.2 ps, 9 endpoints (SS: +5.0 ps) | R05 |
-| utilization, free core area | 51% at freeze | 51.0% floorplan, 52.6% placed | R02 |
-| outline | about 1.5:1, long side east-west | 296.8 x 182.5 um die (1.63) | R02 |
+| longest slice, base (`bench_slice_cycles`) | 60,000 cycles | 56,466 | `signoff --only bench`, commit 1051fd7 |
+| longest slice, LRP | 75,000 cycles | 72,836 | `signoff --only bench` (LRP), commit e34f8a1 |
+| coverage, lines and branches | 90% | base 99.8% / 99.8% (R03); LRP 99.84% / 99.82% | `signoff --only coverage`, commit 2d560d9 (LRP) |
+| mutants | 26 of 30, 14 of 20 | base 29/30, 19/20 (R03); LRP 29/30, 19/20 | `signoff --only mutants`, commit 2d560d9 (LRP) |
+| cells at synthesis, base | 1.5 x 66,000 | 66,404 (`synth_cells`) | `signoff --only size` on the R07 database |
+| core_clk setup at SS, placed | -- | +63.0 ps, ideal clocks | R07 (placement) |
+| core_clk setup / hold, after the tree | >= 0 | +8.7 ps at SS / +0.5 ps at FF | R07 |
+| xb_clk / reg_clk setup at SS, after the tree | >= 0 | +156.0 ps / +2,124.3 ps | R07 |
+| hold, shift mode, after the tree | >= 0 | xb_clk -7.8 ps at FF, 17 endpoints | R07 |
+| setup / hold after repair on global routes | >= 0 | +1.0 ps at SS / +3.1 ps at FF | R08 |
+| global-route overflow | 0 | 0 (4 extra iterations) | R08 |
+| utilization, free core area | 51% at freeze | 51.01% floorplan | R07 (floorplan log) |
+| utilization per channel, placed | at most 65% | west 38.8%, centre 59.1%, east 56.3%, mid-height 43.7% | `check_floorplan.tcl` on the placement of commit e8420aa |
+| outline at freeze | about 1.5:1, long side east-west | die 299.052 x 182.520 um, 54,583.0 um2 (1.64) | floorplan log, commit 9457b3c |
+| LRP fill in the frozen outline | about 55% | 53.85% | `make lrp-fit`, commit e34f8a1 |
 | SLVT share | at most 28% of cells | 18.5% placed | R02 |
+| crossings, structure, equivalence, RTL match, gate-level runs | pass | PASS on the clock tree database | `signoff --only` on the R07 database |
 | static IR drop | 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -40,40 +52,76 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 The project needs these installed tools: OpenROAD, OpenROAD-flow-scripts
 (`$FLOW_HOME`, with its ASAP7 platform), Yosys with read_slang, Verilator,
 Icarus Verilog, KLayout, Python 3 with pytest, and the `signoff` command,
-which is the project's sign-off. `build/` holds every result and is rebuilt
-by `make` from the committed files.
+which is the project's sign-off. Only its SIGNOFF PASS is signed off.
+`build/` holds every result and is rebuilt by `make` from the committed
+files; each stage runs again only when its inputs' content changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state run, synthesis through placement with the floorplan check, and `signoff run --early` |
-| `make bench` | the testbench on the RTL, every run |
-| `make synth floorplan place` | the flow stages, each rerun only when its inputs' content changes |
-| `make cts route final` | clock tree, routing, fill, final database and GDS |
-| `make signoff` | every stage to GDS, the full sign-off run and the project's own checks |
+| `make test` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through placement with the floorplan check, and `signoff run --early` |
+| `make synth floorplan place` | the flow stages up to placement |
+| `make cts route final` | clock tree with scan regrouping, routing, fill, final database, GDS and timing views |
+| `make signoff` | every stage to GDS, the project's own checks and the full `signoff run` |
+| `make lrp-fit` | the LRP revision synthesized and floorplanned in the frozen outline |
+| `make test-lrp` | the LRP revision's design, bench, coverage and mutants |
+| `make bench` | the testbench on the RTL of both revisions |
+
+## Project checks
+
+These are the project's own checks, run by `make signoff` (and partly by
+`make test`). Each was seen to fail once on a bad input, as listed.
+
+| Check | Target | Seen to fail on |
+|---|---|---|
+| `scripts/xstate_sim.sh`: four-state Icarus run, no control output unknown after reset | `check-xstate` | a deliberately broken input (commit ff1518e) |
+| `scripts/assert_bench.sh`: the bench of each revision built with `--assert` | `check-assert` | an RTL copy with a firing assertion; a missing tool |
+| `scripts/scan_shift_sim.py`: a pattern through every scan chain of the final netlist | `check-scan` | a broken chain (commit ff1518e) |
+| `scripts/check_xbus_stages.tcl`: exactly two register stages on the crossing bus | `check-xbus` | a deliberately broken input (commit ff1518e) |
+| `scripts/check_vt_mix.tcl`: SLVT share at most 28% of cells | `check-vt` | a deliberately broken input (commit ff1518e) |
+| `scripts/check_floorplan.tcl`: constraints, macros and orientation, halos, taps, utilization overall and per channel, outline aspect, placement, pin edges | `check-floorplan` (placed), `check-final` (final) | a west channel filled to 114.3%; a 320 um wide die (aspect 1.753); a north-south die |
+
+The SDC sets no clock-path slew limit, so no own clock slew check is needed;
+`signoff`'s clocks and electrical checks judge the tree's slew against
+Liberty.
 
 ## Status
 
-Nothing is signed off. Closed: the specification, the reference model, the
-base RTL, the testbench (11 runs, all passing), coverage and mutants (two
-survivors that no test can reach, recorded in R03), the constraints of both
-modes, the flow through placement with scan chains and its CI check, and
-`signoff --early`. Open:
+Nothing is signed off. The RTL is frozen (Specification, section 9): the
+base at commit 1051fd7, with one later change for a sign-off report
+(commit 016b3c4, a keep attribute that leaves the netlist's logic and the
+floorplan unchanged), and the LRP revision at e34f8a1. The outline is frozen
+in `flow/floorplan.tcl`.
 
-- the clock tree (R05, +2.9 ps at SS, 9 hold endpoints at FF) was built on
-  the RTL before the timing fix of R06 and has not been rerun;
-- routing, GDS and the full sign-off run have not yet run through on the
-  design, so every layout, deck and final-netlist check stands in
-  `signoff/pending`;
-- the crossing entries of the sign-off configuration are not written;
-- `lat_ready` and `sci_ready` feed logic directly instead of a register at
-  the pin, and the worst placed path (+16.7 ps, R06) runs from `lat_ready`;
-  a registered-ready handshake is still to be designed;
-- the RTL assertions are not enabled in the bench build, and were run once
-  with `--assert` outside the project's make targets;
-- the LRP revision's RTL (`ctx_lrp`) is not written;
-- the outline is not frozen, and its aspect is 1.63 rather than 1.5, because
-  the mid-height channel is capped at 12.4 um;
-- the utilization check does not yet report each channel separately.
+Closed: the specification, the reference model, the RTL of both revisions,
+the testbench (11 runs in each revision), coverage and mutants of both, the
+constraints of both modes, the flow through placement with its CI check and
+`signoff --early`, the clock tree with scan chains regrouped by tree leaf,
+global routing without overflow, and the crossing entries of the sign-off
+configuration.
 
-CI takes about 45 minutes (R04), over the 20 minutes aimed at; global
-placement is most of it.
+Open, each with its row in `signoff/pending`:
+
+- the first full pass to GDS: detailed routing of run R08 was still
+  converging at the time of writing, so the layout, deck and final-netlist
+  checks have no figure from the final database yet;
+- hold in the shift mode: 17 xb_clk input paths at -7.8 ps at FF after the
+  tree (R07); the routing stage repairs the functional mode only, and a
+  hold ECO on the routed database (`flow/eco.tcl`, one mode a session) is
+  written but not yet part of the flow;
+- the outline's aspect is 1.64, near the top of the 1.35 to 1.65 band of
+  the project's check, because the mid-height channel is held at 12 um;
+- `lat_ready` and `sci_ready` still feed logic directly rather than a register
+  at the pin (`lat_ready` no longer reaches the latent queue's clock gates);
+- the LRP revision has no layout of its own yet (only its fit in the frozen
+  outline);
+- the ungated register tree and the gated subtrees are balanced coarsely
+  (221 ps of skew at SS), which costs about 7,500 hold buffers (R07).
+
+Installed Verilator 5.046 builds immediate assertions by default, so the
+sign-off bench already checks the RTL assertions; `make check-assert` builds
+the bench with `--assert` explicitly.
+
+CI (`.ci/run`, which runs `make test`) last passed in 1,526 s.
+
+The figures above come from the runs named in each row, up to commit
+2d560d9 and the runs R07 and R08.
