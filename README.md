@@ -29,8 +29,8 @@ model and are estimates.
 |---|---|---|---|
 | longest slice, base (`bench_slice_cycles`) | 60,000 cycles | 56,466 | `signoff --only bench`, commit 1051fd7 |
 | longest slice, LRP | 75,000 cycles | 72,836 | `signoff --only bench` (LRP), commit e34f8a1 |
-| coverage, lines and branches | 90% | base 99.8% / 99.8% (R03); LRP 99.84% / 99.82% | `signoff --only coverage`, commit 2d560d9 (LRP) |
-| mutants | 26 of 30, 14 of 20 | base 29/30, 19/20 (R03); LRP 29/30, 19/20 | `signoff --only mutants`, commit 2d560d9 (LRP) |
+| coverage, lines and branches | 90% | base 99.82% / 99.80%; LRP 99.84% / 99.82% | `make test-function` (base) and `signoff --only coverage` (LRP), commit 2d560d9 |
+| mutants | 26 of 30, 14 of 20 | base 29/30, 19/20; LRP 29/30, 19/20 | `make test-function` (base) and `signoff --only mutants` (LRP), commit 2d560d9 |
 | cells at synthesis, base | 1.5 x 66,000 | 66,404 (`synth_cells`) | `signoff --only size` on the R07 database |
 | core_clk setup at SS, placed | -- | +63.0 ps, ideal clocks | R07 (placement) |
 | core_clk setup / hold, after the tree | >= 0 | +8.7 ps at SS / +0.5 ps at FF | R07 |
