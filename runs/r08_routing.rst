@@ -60,3 +60,27 @@ Repair on global routes
      fast   reg_clk         2224.1         0.0      0       5.6         0.0      0
 
 Repair resized two cells for setup and added 431 hold buffers.
+
+Detailed routing
+================
+
+Detailed routing on M2 to M7 took 35.5 minutes for its first iteration and
+38.5 for its second, with a peak of 33.4 GB. The violations fell as follows
+over iterations 0 to 20:
+
+.. code-block:: text
+
+   33209 7427 6664 1161 565 450 314 312 265 111 92 46 46 7 7 7 2 2 2 2 2
+
+From iteration 16 on, two shorts on M3 remained in every iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2.
+   Viol/Layer          M3
+   Short                2
+
+The first iteration left mostly M2 violations (8,034 end-of-line keep-outs,
+4,598 rechecks and 3,095 shorts of 33,209), which the first three
+iterations cleared. Twelve threads ran the first iteration only about 20%
+faster than eight had on the earlier placement (35.5 against 42 minutes).

@@ -106,8 +106,8 @@ Open, each with its row in `signoff/pending`:
   checks have no figure from the final database yet;
 - hold in the shift mode: 17 xb_clk input paths at -7.8 ps at FF after the
   tree (R07); the routing stage repairs the functional mode only, and a
-  hold ECO on the routed database (`flow/eco.tcl`, one mode a session) is
-  written but not yet part of the flow;
+  hold repair of the shift mode on the routed database is still to be added
+  to the flow;
 - the outline's aspect is 1.64, near the top of the 1.35 to 1.65 band of
   the project's check, because the mid-height channel is held at 12 um;
 - `lat_ready` and `sci_ready` still feed logic directly rather than a register
