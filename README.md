@@ -39,8 +39,9 @@ model and are estimates.
 | setup / hold after repair on global routes | >= 0 | +1.0 ps at SS / +3.1 ps at FF | R08 |
 | global-route overflow | 0 | 0 (4 extra iterations) | R08 |
 | utilization, free core area | 51% at freeze | 51.01% floorplan | R07 (floorplan log) |
-| utilization per channel, placed | at most 65% | west 38.8%, centre 59.1%, east 56.3%, mid-height 43.7% | `check_floorplan.tcl` on the placement of commit e8420aa |
-| outline at freeze | about 1.5:1, long side east-west | die 299.052 x 182.520 um, 54,583.0 um2 (1.64) | floorplan log, commit 9457b3c |
+| utilization, placed | 50 to 60% (own check) | 52.5% | `make check-floorplan`, R07 placement |
+| utilization per channel, placed | at most 65% | west 39.1%, centre 59.0%, east 55.6%, mid-height 45.4% | `make check-floorplan`, R07 placement |
+| outline at freeze | about 1.5:1, long side east-west | die 299.052 x 182.520 um, 54,583.0 um2 (1.638) | floorplan log, commit 9457b3c; `make check-floorplan` |
 | LRP fill in the frozen outline | about 55% | 53.85% | `make lrp-fit`, commit e34f8a1 |
 | SLVT share | at most 28% of cells | 18.5% placed | R02 |
 | crossings, structure, equivalence, RTL match, gate-level runs | pass | PASS on the clock tree database | `signoff --only` on the R07 database |
