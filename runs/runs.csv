@@ -6,3 +6,4 @@ r04,2026-12-25,b44b0b2,place,-147.5,-2703.2,177.5,429.1,,,,,,CI clean clone; cha
 r05,2026-12-25,42fedca,cts,2.9,0.0,134.5,2085.7,-2.2,,,,,after tree and repair; 9 hold endpoints at FF
 r06,2026-12-25,e8420aa,place,16.7,0.0,164.0,428.7,,,,,66361,RTL fix of the worst paths
 r07,2026-12-25,586deb7,cts,8.7,0.0,156.0,2124.3,0.5,,,,,tree on the fixed RTL; chains regrouped by leaf; 5908+1630 hold buffers; shift xb_clk hold -7.8 ps FF
+r08,2026-12-25,6d2bd9c,route,1.0,0.0,169.3,2102.9,3.1,0,2,,,global route repaired (estimates); detailed route still running at iteration 43 with two M3 shorts
