@@ -42,8 +42,8 @@ model and are estimates.
 | utilization, placed | 50 to 60% (own check) | 52.5% | `make check-floorplan`, R07 placement |
 | utilization per channel, placed | at most 65% | west 39.1%, centre 59.0%, east 55.6%, mid-height 45.4% | `make check-floorplan`, R07 placement |
 | outline at freeze | about 1.5:1, long side east-west | die 299.052 x 182.520 um, 54,583.0 um2 (1.638) | floorplan log, commit 9457b3c; `make check-floorplan` |
-| LRP fill in the frozen outline | about 55% | 53.85% | `make lrp-fit`, commit e34f8a1 |
-| SLVT share | at most 28% of cells | 18.5% placed | R02 |
+| LRP fill in the frozen outline | about 55% | 53.85% | `make lrp-fit`, commit 5d0b000 |
+| SLVT share | at most 28% of cells | 17.3% (13,551 of 78,156 cells) after the tree | `scripts/check_vt_mix.tcl` on the R07 database |
 | crossings, structure, equivalence, RTL match, gate-level runs | pass | PASS on the clock tree database | `signoff --only` on the R07 database |
 | static IR drop | 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
