@@ -498,7 +498,9 @@ block's ports with the model.
 The RTL was frozen at commit 1051fd7 (base revision) and e34f8a1 (LRP
 revision, which adds only code under ``CTX_LRP``). After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
-commit. The outline below is what the 51% rule of section 7.1 gives for the
+commit. Commit 016b3c4 (a keep attribute on each SRAM macro, for the
+sign-off rtl check) is the only one so far, and leaves the netlist's logic
+and the floorplan unchanged. The outline below is what the 51% rule of section 7.1 gives for the
 base revision at the freeze, and it is fixed in the floorplan script.
 
 The frozen outline is given in the following table.
