@@ -215,10 +215,17 @@ check_antennas -report_file $report_dir/5_route_antenna.rpt
 # Detailed routing
 # ------------------------------------------------------------------------------
 
+# The repaired global routes are kept, so that detailed routing can be rerun
+# alone.
+write_db $build_dir/5_route_global.odb
+
 # Detailed routing is most of the run, and memory allows more threads here.
+# In R08 two M3 shorts were left from iteration 16, and the next 27
+# iterations changed nothing, so the router stops at iteration 24 and what
+# remains is fixed on the routed database.
 set_thread_count 12
 
-detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1 -droute_end_iter 24
 set violations [drt::detailed_route_num_drvs]
 puts "Detailed route violations: $violations"
 
