@@ -84,3 +84,12 @@ The first iteration left mostly M2 violations (8,034 end-of-line keep-outs,
 4,598 rechecks and 3,095 shorts of 33,209), which the first three
 iterations cleared. Twelve threads ran the first iteration only about 20%
 faster than eight had on the earlier placement (35.5 against 42 minutes).
+
+The router was still at iteration 43 with the same two shorts when the
+session's time ran out, so this run gave no routed database, and it was
+stopped. What failed or went unchecked: no 5_route.odb, so no fill, final
+database, GDS, extracted timing or sign-off figures of the layout. The
+shorts' places were not read, since the router writes its report only at
+the end. The routing stage now stops at iteration 24 (commit after this
+record) and keeps the database after global-route repair, so that the next
+run can resume from it.

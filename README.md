@@ -102,9 +102,12 @@ configuration.
 
 Open, each with its row in `signoff/pending`:
 
-- the first full pass to GDS: detailed routing of run R08 was still
-  converging at the time of writing, so the layout, deck and final-netlist
-  checks have no figure from the final database yet;
+- the first full pass to GDS: detailed routing of run R08 came down from
+  33,209 violations to two M3 shorts by iteration 16 and kept them through
+  iteration 43, when it was stopped, so the layout, deck and final-netlist
+  checks have no figure from a final database yet. The routing stage now
+  stops at iteration 24, and the shorts are to be fixed on the routed
+  database;
 - hold in the shift mode: 17 xb_clk input paths at -7.8 ps at FF after the
   tree (R07); the routing stage repairs the functional mode only, and a
   hold repair of the shift mode on the routed database is still to be added
