@@ -127,5 +127,6 @@ the bench with `--assert` explicitly.
 
 CI (`.ci/run`, which runs `make test`) last passed in 1,526 s.
 
-The figures above come from the runs named in each row, up to commit
-2d560d9 and the runs R07 and R08.
+The figures above come from the runs named in each row, on the RTL of
+commit 016b3c4 (the rtl check) or earlier commits named in the row, and the
+runs R07 and R08.
