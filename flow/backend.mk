@@ -5,7 +5,7 @@
 
 # Included by the top Makefile, after its stage keys and placement.
 
-.PHONY: cts route final views gds
+.PHONY: cts route eco final views gds
 
 KLAYOUT      ?= klayout
 PYTHON       ?= python3
@@ -54,12 +54,45 @@ $(BUILD_DIR)/5_route.odb: $(KEY_DIR)/route.key
 route: $(BUILD_DIR)/5_route.odb
 
 # ------------------------------------------------------------------------------
+# Hold repair and violation clean-up on the routed database
+# ------------------------------------------------------------------------------
+
+# The shift mode first, then the functional mode, each in a session of its
+# own on extracted parasitics. The first session also reroutes the nets
+# named in the router's violations. A session with nothing to repair keeps
+# the database as it is. Each session writes the SPEF of its database.
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/reports/5_route_drc.rpt $(FLOW_SCRIPTS) flow/eco.tcl \
+              flow/extract.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(KEY_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stage_key,$(ECO_INPUTS))
+
+$(BUILD_DIR)/5_eco.odb: $(KEY_DIR)/eco.key
+	@mkdir -p $(LOG_DIR)
+	rm -f $@ $(BUILD_DIR)/5_eco_shift.odb $(BUILD_DIR)/5_route.spef
+	EXTRACT_INPUT=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
+		$(TIME) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_route_extract.log
+	@test -s $(BUILD_DIR)/5_route.spef
+	ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/5_route.odb ECO_SPEF=$(BUILD_DIR)/5_route.spef \
+		ECO_DRC=$(BUILD_DIR)/reports/5_route_drc.rpt \
+		ECO_OUTPUT=$(BUILD_DIR)/5_eco_shift.odb ECO_LOG=$(LOG_DIR)/5_eco_shift.log \
+		$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco_shift.log
+	@test -s $(BUILD_DIR)/5_eco_shift.odb && test -s $(BUILD_DIR)/5_eco_shift.spef
+	ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/5_eco_shift.odb ECO_SPEF=$(BUILD_DIR)/5_eco_shift.spef \
+		ECO_DRC=$(BUILD_DIR)/reports/5_eco_shift_drc.rpt \
+		ECO_OUTPUT=$@ ECO_LOG=$(LOG_DIR)/5_eco_func.log \
+		$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco_func.log
+	@test -s $@
+
+eco: $(BUILD_DIR)/5_eco.odb
+
+# ------------------------------------------------------------------------------
 # Fill, final database, netlists and parasitics
 # ------------------------------------------------------------------------------
 
-FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(FLOW_SCRIPTS) flow/finish.tcl $(SDC_FUNC)
+FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl $(SDC_FUNC)
 
-$(KEY_DIR)/final.key: $(BUILD_DIR)/5_route.odb FORCE
+$(KEY_DIR)/final.key: $(BUILD_DIR)/5_eco.odb FORCE
 	$(call stage_key,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/6_final.odb: $(KEY_DIR)/final.key

@@ -70,7 +70,7 @@ if {$view_corner ne ""} {
 # Fill and supplies
 # ------------------------------------------------------------------------------
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 foreach scene $scenes {
