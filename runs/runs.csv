@@ -7,3 +7,5 @@ r05,2026-12-25,42fedca,cts,2.9,0.0,134.5,2085.7,-2.2,,,,,after tree and repair; 
 r06,2026-12-25,e8420aa,place,16.7,0.0,164.0,428.7,,,,,66361,RTL fix of the worst paths
 r07,2026-12-25,586deb7,cts,8.7,0.0,156.0,2124.3,0.5,,,,,tree on the fixed RTL; chains regrouped by leaf; 5908+1630 hold buffers; shift xb_clk hold -7.8 ps FF
 r08,2026-12-25,6d2bd9c,route,1.0,0.0,169.3,2102.9,3.1,0,2,,,global route repaired (estimates); detailed route still running at iteration 43 with two M3 shorts
+r09,2026-12-25,38c1099,route,,,,,-24.7,0,2,,,detailed route to iteration 24 (2 M3 shorts vs VDD); shift-mode hold on extracted routes before the ECO (core_clk FF); ECO unfinished
+r09-lrp,2026-12-25,5371c34,place,118.4,0.0,82.2,722.4,,,,,,LRP revision placed in the frozen outline; 55.1% of free area; all floorplan checks pass

@@ -17,7 +17,10 @@ frozen outline.
 
 The picture is the placed design of the frozen RTL (commit 1051fd7, the
 placement of run R07). The global-route congestion map of run R08 is in
-`doc/images/dimapur_ctx_congestion.png`.
+`doc/images/dimapur_ctx_congestion.png`, the detailed routes of run R09
+(before the ECO stage) in `doc/images/dimapur_ctx_route.png`, and the
+placed LRP revision in the same outline in
+`doc/images/dimapur_ctx_lrp_place.png`.
 
 ## Targets and measured results
 
@@ -37,12 +40,15 @@ model and are estimates.
 | xb_clk / reg_clk setup at SS, after the tree | >= 0 | +156.0 ps / +2,124.3 ps | R07 |
 | hold, shift mode, after the tree | >= 0 | xb_clk -7.8 ps at FF, 17 endpoints | R07 |
 | setup / hold after repair on global routes | >= 0 | +1.0 ps at SS / +3.1 ps at FF | R08 |
-| global-route overflow | 0 | 0 (4 extra iterations) | R08 |
+| global-route overflow | 0 | 0 (4 extra iterations) | R08, repeated exactly in R09 |
+| detailed-route violations | 0 | 2 (M3 shorts against VDD) after iteration 24 | R09 (`make route`, commit 38c1099) |
+| hold, shift mode, extracted routes before the ECO | >= 0 | core_clk -24.7 ps (235), xb_clk -8.1 ps (8) at FF | R09 (`make eco`, shift session) |
 | utilization, free core area | 51% at freeze | 51.01% floorplan | R07 (floorplan log) |
 | utilization, placed | 50 to 60% (own check) | 52.5% | `make check-floorplan`, R07 placement |
 | utilization per channel, placed | at most 65% | west 39.1%, centre 59.0%, east 55.6%, mid-height 45.4% | `make check-floorplan`, R07 placement |
 | outline at freeze | about 1.5:1, long side east-west | die 299.052 x 182.520 um, 54,583.0 um2 (1.638) | floorplan log, commit 9457b3c; `make check-floorplan` |
-| LRP fill in the frozen outline | about 55% | 53.85% | `make lrp-fit`, commit 5d0b000 |
+| LRP fill in the frozen outline | about 55% | 53.85% floorplan; 55.1% placed, channels at most 62.2% | `make lrp-fit`, commit 5d0b000; `make place check-floorplan` on the LRP build, commit 5371c34 (R09) |
+| LRP core_clk setup at SS, placed | -- | +118.4 ps, ideal clocks | LRP placement log, R09 |
 | SLVT share | at most 28% of cells | 17.3% (13,551 of 78,156 cells) after the tree | `scripts/check_vt_mix.tcl` on the R07 database |
 | crossings, structure, equivalence, RTL match, gate-level runs | pass | PASS on the clock tree database | `signoff --only` on the R07 database |
 | static IR drop | 3% per rail | not measured | |
@@ -61,7 +67,7 @@ files; each stage runs again only when its inputs' content changes.
 |---|---|
 | `make test` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through placement with the floorplan check, and `signoff run --early` |
 | `make synth floorplan place` | the flow stages up to placement |
-| `make cts route final` | clock tree with scan regrouping, routing, fill, final database, GDS and timing views |
+| `make cts route eco final` | clock tree with scan regrouping, routing, the ECO on the routed database (hold in each mode, reroute of violating nets), fill, final database, GDS and timing views |
 | `make signoff` | every stage to GDS, the project's own checks and the full `signoff run` |
 | `make lrp-fit` | the LRP revision synthesized and floorplanned in the frozen outline |
 | `make test-lrp` | the LRP revision's design, bench, coverage and mutants |
@@ -102,22 +108,23 @@ configuration.
 
 Open, each with its row in `signoff/pending`:
 
-- the first full pass to GDS: detailed routing of run R08 came down from
-  33,209 violations to two M3 shorts by iteration 16 and kept them through
-  iteration 43, when it was stopped, so the layout, deck and final-netlist
-  checks have no figure from a final database yet. The routing stage now
-  stops at iteration 24, and the shorts are to be fixed on the routed
-  database;
-- hold in the shift mode: 17 xb_clk input paths at -7.8 ps at FF after the
-  tree (R07); the routing stage repairs the functional mode only, and a
-  hold repair of the shift mode on the routed database is still to be added
-  to the flow;
+- the first full pass to GDS: detailed routing of run R09 ran to its
+  end at iteration 24 (3 h 52 min for the stage) with the same two M3
+  shorts against VDD as R08. The new ECO stage (`make eco`) reroutes them
+  and repairs hold on extracted parasitics; its shift-mode session was
+  still routing when this session ended, so there is no final database,
+  GDS or full `signoff run` yet;
+- hold on extracted routes: the shift mode misses by -24.7 ps at FF on
+  235 core_clk endpoints and -8.1 ps on 8 xb_clk endpoints (R09), far more
+  than the global-route estimates showed; the functional mode has not been
+  read on extracted routes yet. The routing stage's own table after
+  detailed routing repeats the estimates, so it is no measurement;
 - the outline's aspect is 1.64, near the top of the 1.35 to 1.65 band of
   the project's check, because the mid-height channel is held at 12 um;
 - `lat_ready` and `sci_ready` still feed logic directly rather than a register
   at the pin (`lat_ready` no longer reaches the latent queue's clock gates);
-- the LRP revision has no layout of its own yet (only its fit in the frozen
-  outline);
+- the LRP revision is placed in the frozen outline (R09, every
+  floorplan check passes) but has no clock tree or routes yet;
 - the ungated register tree and the gated subtrees are balanced coarsely
   (221 ps of skew at SS), which costs about 7,500 hold buffers (R07).
 
@@ -125,8 +132,8 @@ Installed Verilator 5.046 builds immediate assertions by default, so the
 sign-off bench already checks the RTL assertions; `make check-assert` builds
 the bench with `--assert` explicitly.
 
-CI (`.ci/run`, which runs `make test`) last passed in 1,526 s.
+CI (`.ci/run`, which runs `make test`) last passed in 1,716 s.
 
 The figures above come from the runs named in each row, on the RTL of
 commit 016b3c4 (the rtl check) or earlier commits named in the row, and the
-runs R07 and R08.
+runs R07, R08 and R09 (flow of commit 5371c34).
