@@ -71,8 +71,19 @@ margin (RSZ-0046: 701 endpoints; 714 new cells), legalized only the new
 cells, destroyed the wires of the 1,422 nets that they touch and of the two
 shorted nets, and routed them again.
 
-Its routing had not finished when the session's time ran out (see the end
-of this record).
+The router's first iteration on the routed database took 34.6 minutes on
+twelve threads (as long as iteration 0 of the full route), and left 3,218
+violations around the rerouted nets; iteration 1 was running when the
+session had to stop, and the run was stopped with it.
+
+Diagnosis: an ECO on the routed database costs about as much as a full
+detailed route here, so two ECO sessions (shift, then functional) would
+take longer than the routing stage. The gap between estimates and
+extraction (hold at FF in the shift mode about 25 ps worse) is the cause
+of the repair, and it is the same in kind for the functional mode. The
+fix for the next run is to repair hold for both modes on global routes in
+flow/route.tcl, with a margin that covers that gap, so that the ECO is
+left with the two shorts alone; this was not run yet.
 
 LRP revision placed
 ===================

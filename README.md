@@ -111,9 +111,13 @@ Open, each with its row in `signoff/pending`:
 - the first full pass to GDS: detailed routing of run R09 ran to its
   end at iteration 24 (3 h 52 min for the stage) with the same two M3
   shorts against VDD as R08. The new ECO stage (`make eco`) reroutes them
-  and repairs hold on extracted parasitics; its shift-mode session was
-  still routing when this session ended, so there is no final database,
-  GDS or full `signoff run` yet;
+  and repairs hold on extracted parasitics; its shift-mode session added
+  714 cells, and the router's first iteration on the routed database took
+  34.6 minutes and left 3,218 violations, so the run was stopped with the
+  session. There is no final database, GDS or full `signoff run` yet. The
+  next step is hold repair of both modes on global routes with a margin
+  for the 25 ps gap between estimates and extraction, leaving the ECO only
+  the two shorts (R09);
 - hold on extracted routes: the shift mode misses by -24.7 ps at FF on
   235 core_clk endpoints and -8.1 ps on 8 xb_clk endpoints (R09), far more
   than the global-route estimates showed; the functional mode has not been
