@@ -57,32 +57,37 @@ route: $(BUILD_DIR)/5_route.odb
 # Hold repair and violation clean-up on the routed database
 # ------------------------------------------------------------------------------
 
-# The shift mode first, then the functional mode, each in a session of its
-# own on extracted parasitics. The first session also reroutes the nets
-# named in the router's violations. A session with nothing to repair keeps
-# the database as it is. Each session writes the SPEF of its database.
+# The functional mode first, where setup is tight, then the shift mode, each
+# in a session of its own on extracted parasitics. The first session repairs
+# slew, capacitance, setup and hold, places its cells and routes them
+# globally; the second repairs the hold of its own
+# mode, moves the cells at a short to a supply, and detail-routes every
+# changed net and the router's violating nets once, since one ECO pass of
+# the router costs about as much as a late full pass (R09). A route session
+# with nothing to repair keeps the database as it is. The second session
+# writes the SPEF of its database.
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/reports/5_route_drc.rpt $(FLOW_SCRIPTS) flow/eco.tcl \
-              flow/extract.tcl $(SDC_FUNC) $(SDC_SHIFT)
+              flow/extract.tcl flow/rc.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 $(KEY_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stage_key,$(ECO_INPUTS))
 
 $(BUILD_DIR)/5_eco.odb: $(KEY_DIR)/eco.key
 	@mkdir -p $(LOG_DIR)
-	rm -f $@ $(BUILD_DIR)/5_eco_shift.odb $(BUILD_DIR)/5_route.spef
+	rm -f $@ $(BUILD_DIR)/5_eco_func.odb $(BUILD_DIR)/5_eco_nets.txt $(BUILD_DIR)/5_route.spef
 	EXTRACT_INPUT=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
 		$(TIME) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_route_extract.log
 	@test -s $(BUILD_DIR)/5_route.spef
-	ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/5_route.odb ECO_SPEF=$(BUILD_DIR)/5_route.spef \
-		ECO_DRC=$(BUILD_DIR)/reports/5_route_drc.rpt \
-		ECO_OUTPUT=$(BUILD_DIR)/5_eco_shift.odb ECO_LOG=$(LOG_DIR)/5_eco_shift.log \
-		$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco_shift.log
-	@test -s $(BUILD_DIR)/5_eco_shift.odb && test -s $(BUILD_DIR)/5_eco_shift.spef
-	ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/5_eco_shift.odb ECO_SPEF=$(BUILD_DIR)/5_eco_shift.spef \
-		ECO_DRC=$(BUILD_DIR)/reports/5_eco_shift_drc.rpt \
-		ECO_OUTPUT=$@ ECO_LOG=$(LOG_DIR)/5_eco_func.log \
+	ECO_STEP=repair ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/5_route.odb ECO_SPEF=$(BUILD_DIR)/5_route.spef \
+		ECO_NETS=$(BUILD_DIR)/5_eco_nets.txt ECO_DRC=$(BUILD_DIR)/reports/5_route_drc.rpt \
+		ECO_OUTPUT=$(BUILD_DIR)/5_eco_func.odb ECO_LOG=$(LOG_DIR)/5_eco_func.log \
 		$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco_func.log
-	@test -s $@
+	@test -s $(BUILD_DIR)/5_eco_func.odb && test -f $(BUILD_DIR)/5_eco_nets.txt
+	ECO_STEP=route ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/5_eco_func.odb ECO_SPEF=$(BUILD_DIR)/5_route.spef \
+		ECO_NETS=$(BUILD_DIR)/5_eco_nets.txt ECO_DRC=$(BUILD_DIR)/reports/5_route_drc.rpt \
+		ECO_OUTPUT=$@ ECO_LOG=$(LOG_DIR)/5_eco_shift.log \
+		$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco_shift.log
+	@test -s $@ && test -s $(BUILD_DIR)/5_eco.spef
 
 eco: $(BUILD_DIR)/5_eco.odb
 
@@ -90,7 +95,7 @@ eco: $(BUILD_DIR)/5_eco.odb
 # Fill, final database, netlists and parasitics
 # ------------------------------------------------------------------------------
 
-FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl $(SDC_FUNC)
+FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/rc.tcl $(SDC_FUNC)
 
 $(KEY_DIR)/final.key: $(BUILD_DIR)/5_eco.odb FORCE
 	$(call stage_key,$(FINAL_INPUTS))

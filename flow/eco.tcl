@@ -1,10 +1,13 @@
 # ==============================================================================
 # eco.tcl
 # Hold repair and rerouting of violating nets on the routed database,
-# one mode a session
+# one mode a session: a repair session that places its hold buffers and
+# routes them globally, then a route session that repairs its own mode and
+# detail-routes every changed net once
 # ==============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/rc.tcl
 
 # ------------------------------------------------------------------------------
 # Corners and mode
@@ -32,17 +35,26 @@ set fast_libraries [lmap name [library_names] {
 }]
 lappend fast_libraries $sram_master
 
+# ECO_STEP    repair: hold buffers placed and routed globally, nets listed
+#             route:  hold repair, then detailed routing of the listed nets,
+#                     the nets changed here and the router's violating nets
 # ECO_MODE    func or shift: the SDC whose hold misses are repaired
-# ECO_INPUT   routed database
-# ECO_SPEF    its parasitics, from flow/extract.tcl
-# ECO_DRC     the router's violation report for that database
-# ECO_OUTPUT  database written; its violation report goes to reports/
+# ECO_INPUT   database read
+# ECO_SPEF    parasitics of the routed database, from flow/extract.tcl
+# ECO_NETS    nets to reroute: written by the repair step, read by the route step
+# ECO_DRC     the router's violation report for the routed database
+# ECO_OUTPUT  database written; the route step's violation report goes to reports/
 # ECO_LOG     this session's log, read when the router stops
-foreach name {ECO_MODE ECO_INPUT ECO_SPEF ECO_DRC ECO_OUTPUT ECO_LOG} {
+foreach name {ECO_STEP ECO_MODE ECO_INPUT ECO_SPEF ECO_NETS ECO_DRC ECO_OUTPUT ECO_LOG} {
     if {![info exists ::env($name)]} {
         error "eco.tcl: $name is not set"
     }
 }
+set step       $::env(ECO_STEP)
+if {$step ni {repair route}} {
+    error "eco.tcl: ECO_STEP is $step, not repair or route"
+}
+set nets_file  $::env(ECO_NETS)
 set mode       $::env(ECO_MODE)
 set input      $::env(ECO_INPUT)
 set spef_input $::env(ECO_SPEF)
@@ -69,7 +81,9 @@ file mkdir $report_dir
 
 # Parasitics come from a session of their own (flow/extract.tcl), since
 # extraction drops the router's patches from the database in memory. They
-# are read for each corner, as sign-off reads them.
+# are read for each corner, as sign-off reads them. In the route step, the
+# nets that the repair step split keep the routed database's parasitics up
+# to their first buffer; the margin and the final extraction cover this.
 foreach scene {slow fast} {
     read_spef -corner $scene $spef_input
 }
@@ -109,14 +123,28 @@ proc setup_table {stage} {
 
 # Each violation names its sources as net:NAME, or as an instance pin whose
 # net is taken. Supply nets are left to the grid.
+# A short against a supply net is also kept, with its signal nets and box,
+# in ::supply_shorts.
+set supply_shorts {}
 proc violation_nets {report} {
-    global block
+    global block supply_shorts
     set nets {}
     set count 0
+    set type ""
+    set named {}
+    set special 0
     set file [open $report]
     while {[gets $file line] >= 0} {
-        if {[regexp {^\s*violation type:} $line]} {
+        if {[regexp {^\s*violation type:\s*(\S+)} $line -> type]} {
             incr count
+            set named {}
+            set special 0
+        }
+        if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            if {$type eq "Short" && $special && [llength $named]} {
+                lappend supply_shorts [list $named [list $x0 $y0 $x1 $y1]]
+            }
+            continue
         }
         if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
             continue
@@ -132,25 +160,57 @@ proc violation_nets {report} {
                     set net [$iterm getNet]
                 }
             }
-            if {$net ne "NULL" && ![$net isSpecial]} {
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[$net isSpecial]} {
+                set special 1
+            } else {
                 dict set nets [$net getName] $net
+                lappend named $net
             }
         }
     }
     close $file
-    puts "Violations in $report: $count, signal nets named: [dict size $nets]"
+    puts "Violations in $report: $count, signal nets named: [dict size $nets],\
+          shorts to a supply: [llength $supply_shorts]"
     if {$count > 0 && [dict size $nets] == 0} {
         error "eco.tcl: $count violations in $report name no signal net"
     }
     return $nets
 }
 
-set rerouted [violation_nets $drc_input]
+# Nets listed by the repair step, which it has routed globally
+proc listed_nets {path} {
+    global block
+    set nets {}
+    set file [open $path]
+    while {[gets $file name] >= 0} {
+        if {$name eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco.tcl: net $name of $path is not in the database"
+        }
+        dict set nets $name $net
+    }
+    close $file
+    return $nets
+}
+
+if {$step eq "route"} {
+    set rerouted [violation_nets $drc_input]
+    set rerouted [dict merge $rerouted [listed_nets $nets_file]]
+    puts "Nets to reroute before this repair: [dict size $rerouted]"
+} else {
+    set rerouted {}
+}
 
 # A mode with no hold miss and a database without violations is kept as it is.
 set misses [hold_table "routing"]
 setup_table "routing"
-if {$misses == 0 && [dict size $rerouted] == 0} {
+if {$step eq "route" && $misses == 0 && [dict size $rerouted] == 0} {
     puts "Nothing to repair: the database is kept as it is."
     write_db $output
     file copy -force $drc_input $drc_output
@@ -159,13 +219,13 @@ if {$misses == 0 && [dict size $rerouted] == 0} {
 }
 
 # ------------------------------------------------------------------------------
-# Hold repair, with every placed cell locked
+# Repair, with every placed cell locked
 # ------------------------------------------------------------------------------
 
 set kept   {}
 set locked {}
 foreach inst [$block getInsts] {
-    dict set kept [$inst getName] 1
+    dict set kept [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -173,16 +233,30 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$misses > 0} {
-    repair_timing -hold -hold_margin 5 -verbose
+if {$step eq "repair"} {
+    # Slew and capacitance on extracted routes went over Liberty's limits on
+    # long nets (R10 dirty pass: 138 pins over 320 ps at SS), and the
+    # functional mode's setup is tight, so both are repaired here before hold.
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_timing -setup -setup_margin 5 -verbose
 }
+repair_timing -hold -hold_margin 5 -verbose
 
+# New cells and resized ones: a resized cell is freed so that the placer can
+# legalize it, and every net of both is rerouted.
 set added 0
+set resized 0
 foreach inst [$block getInsts] {
-    if {[dict exists $kept [$inst getName]]} {
-        continue
+    set name [$inst getName]
+    if {[dict exists $kept $name]} {
+        if {[dict get $kept $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        incr resized
+        $inst setPlacementStatus PLACED
+    } else {
+        incr added
     }
-    incr added
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -190,7 +264,56 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "Hold buffers added: $added, nets to reroute: [dict size $rerouted]"
+puts "Cells added: $added, resized: $resized, nets to reroute: [dict size $rerouted]"
+
+# A short that the router left against a supply net sits where a pin of its
+# net meets a grid via stack (R09: M3 pads at the row rails). Each cell of
+# the short's nets within 2 um of it moves 2.16 um (40 sites) away from it
+# along the row, and every net of those cells is rerouted.
+proc move_from_shorts {} {
+    global block supply_shorts rerouted
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {round(2.0 * $dbu)}]
+    set shift [expr {round(2.16 * $dbu)}]
+    set moved {}
+    foreach short $supply_shorts {
+        lassign $short nets box
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        set centre [expr {($x0 + $x1) / 2}]
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[dict exists $moved [$inst getName]] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set bbox [$inst getBBox]
+                if {[$bbox xMax] < $x0 - $reach || [$bbox xMin] > $x1 + $reach ||
+                    [$bbox yMax] < $y0 - $reach || [$bbox yMin] > $y1 + $reach} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                set away [expr {([$bbox xMin] + [$bbox xMax]) / 2 >= $centre ? $shift : -$shift}]
+                $inst setPlacementStatus PLACED
+                $inst setLocation [expr {$x + $away}] $y
+                dict set moved [$inst getName] 1
+                puts "Moved [$inst getName] by [expr {$away / double($dbu)}] um from the short at $box"
+                foreach other [$inst getITerms] {
+                    set other_net [$other getNet]
+                    if {$other_net ne "NULL" && ![$other_net isSpecial]} {
+                        dict set rerouted [$other_net getName] $other_net
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $supply_shorts] && ![dict size $moved]} {
+        error "eco.tcl: no cell found near the [llength $supply_shorts] supply shorts"
+    }
+    return [dict size $moved]
+}
+if {$step eq "route"} {
+    puts "Cells moved from supply shorts: [move_from_shorts]"
+}
 
 detailed_placement
 foreach inst $locked {
@@ -205,6 +328,20 @@ proc destroy_wires {nets} {
         }
     }
 }
+if {$step eq "repair"} {
+    # The new nets and the split ones are routed globally here and listed;
+    # their old wires stay until the route step destroys them.
+    global_route -end_incremental
+    set file [open $nets_file w]
+    foreach name [lsort [dict keys $rerouted]] {
+        puts $file $name
+    }
+    close $file
+    puts "Nets listed for the route step: [dict size $rerouted] in $nets_file"
+    write_db $output
+    exit
+}
+
 destroy_wires $rerouted
 global_route -end_incremental
 
@@ -216,11 +353,11 @@ global_route -end_incremental
 # nets that were not touched. Such a net's wires are destroyed too, and the
 # router runs once more. Late iterations of the full route took 3 to 5
 # minutes each on one or two threads (R09), so the ECO stops at iteration
-# 12 and what remains is reported.
+# 16 and what remains is reported.
 set_thread_count 12
 set attempt 1
 while {1} {
-    if {![catch {detailed_route -output_drc $drc_output -verbose 1 -droute_end_iter 12} message]} {
+    if {![catch {detailed_route -output_drc $drc_output -verbose 1 -droute_end_iter 16} message]} {
         break
     }
     puts "Detailed route stopped: $message"
@@ -241,12 +378,13 @@ while {1} {
     incr attempt
 }
 set violations [drt::detailed_route_num_drvs]
-puts "Detailed route violations after the $mode ECO: $violations"
+puts "Detailed route violations after the ECO: $violations"
 
 write_db $output
 
 # Timing after the repair, on extracted parasitics. The database is written
 # first, since extraction drops the router's patches.
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef_output [file rootname $output].spef

@@ -10,6 +10,7 @@
 # EXTRACT_SPEF    SPEF written
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/rc.tcl
 
 foreach name {EXTRACT_INPUT EXTRACT_SPEF} {
     if {![info exists ::env($name)]} {
@@ -18,6 +19,7 @@ foreach name {EXTRACT_INPUT EXTRACT_SPEF} {
 }
 
 read_db $::env(EXTRACT_INPUT)
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/rc.tcl
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -70,7 +71,11 @@ if {$view_corner ne ""} {
 # Fill and supplies
 # ------------------------------------------------------------------------------
 
-read_db $build_dir/5_eco.odb
+# FINAL_INPUT names another routed database, for a pass on a database that
+# the ECO has not finished; the flow reads the ECO's.
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "$build_dir/5_eco.odb"}]
+puts "Final database from $final_input"
+read_db $final_input
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 foreach scene $scenes {
@@ -115,6 +120,7 @@ write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 # Parasitics and timing
 # ------------------------------------------------------------------------------
 
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
