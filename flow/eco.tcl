@@ -45,6 +45,12 @@ lappend fast_libraries $sram_master
 # ECO_DRC     the router's violation report for the routed database
 # ECO_OUTPUT  database written; the route step's violation report goes to reports/
 # ECO_LOG     this session's log, read when the router stops
+# ECO_REPAIRS what is repaired: design (slew, capacitance), setup, hold;
+#             by default "design setup hold" in the repair step and "hold"
+#             in the route step
+# ECO_CORNERS the corners loaded, "slow fast" by default; a setup repair of
+#             port paths runs on "slow" alone, as sign-off times each corner
+#             in a session of its own (see below)
 foreach name {ECO_STEP ECO_MODE ECO_INPUT ECO_SPEF ECO_NETS ECO_DRC ECO_OUTPUT ECO_LOG} {
     if {![info exists ::env($name)]} {
         error "eco.tcl: $name is not set"
@@ -56,6 +62,19 @@ if {$step ni {repair route}} {
 }
 set nets_file  $::env(ECO_NETS)
 set mode       $::env(ECO_MODE)
+set repairs    [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) :
+                      ($step eq "repair" ? {design setup hold} : {hold})}]
+set corners    [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
+foreach repair $repairs {
+    if {$repair ni {design setup hold}} {
+        error "eco.tcl: unknown repair $repair in ECO_REPAIRS"
+    }
+}
+foreach corner $corners {
+    if {$corner ni {slow fast}} {
+        error "eco.tcl: unknown corner $corner in ECO_CORNERS"
+    }
+}
 set input      $::env(ECO_INPUT)
 set spef_input $::env(ECO_SPEF)
 set drc_input  $::env(ECO_DRC)
@@ -65,13 +84,30 @@ if {![file exists $drc_input]} {
     error "eco.tcl: no violation report $drc_input"
 }
 
+# Parasitics come from a session of their own (flow/extract.tcl), since
+# extraction drops the router's patches from the database in memory. They
+# are read for each corner, as sign-off reads them. In the route step, the
+# nets that the repair step split keep the routed database's parasitics up
+# to their first buffer; the margin and the final extraction cover this.
+#
+# The SDC refers its port delays to the register clock pin nearest the
+# clock's mean arrival, measured when the SDC is read. Sign-off reads the
+# parasitics first, with one corner loaded, so the first corner and its
+# parasitics are loaded here before the SDC too. With the SDC read first,
+# the pin was chosen on unrouted clock nets, and the ports' setup differed
+# from sign-off's by 61 ps (R10 dirty pass: +26.0 ps here, -35.1 ps there,
+# on lat_ready).
 read_db $input
+set first [lindex $corners 0]
+define_scene $first -mode default -liberty [set ${first}_libraries]
+set_parasitics
+read_spef -corner $first $spef_input
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
-
-define_scene slow -mode default -liberty $slow_libraries
-define_scene fast -mode default -liberty $fast_libraries
-set_parasitics
+foreach corner [lrange $corners 1 end] {
+    define_scene $corner -mode default -liberty [set ${corner}_libraries]
+    read_spef -corner $corner $spef_input
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -79,20 +115,11 @@ set block      [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Parasitics come from a session of their own (flow/extract.tcl), since
-# extraction drops the router's patches from the database in memory. They
-# are read for each corner, as sign-off reads them. In the route step, the
-# nets that the repair step split keep the routed database's parasitics up
-# to their first buffer; the margin and the final extraction cover this.
-foreach scene {slow fast} {
-    read_spef -corner $scene $spef_input
-}
-
 proc hold_table {stage} {
     puts "Hold after $stage, $::mode mode (ps)"
     puts [format "  %-6s %-10s %9s %6s" corner clock "hold WNS" fail]
     set failing 0
-    foreach scene {slow fast} {
+    foreach scene $::corners {
         foreach clock [all_clocks] {
             set group [get_name $clock]
             set paths [find_timing_paths -path_delay min -scenes $scene -path_group [list $group] \
@@ -111,9 +138,10 @@ proc setup_table {stage} {
     puts "Setup after $stage, $::mode mode (ps)"
     foreach clock [all_clocks] {
         set group [get_name $clock]
-        set worst [find_timing_paths -path_delay max -scenes slow -path_group [list $group] -group_path_count 1]
+        set worst [find_timing_paths -path_delay max -scenes [lindex $::corners 0] -path_group [list $group] \
+                       -group_path_count 1]
         set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
-        puts [format "  slow   %-10s %9.1f" $group $wns]
+        puts [format "  %-6s %-10s %9.1f" [lindex $::corners 0] $group $wns]
     }
 }
 
@@ -233,14 +261,20 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$step eq "repair"} {
-    # Slew and capacitance on extracted routes went over Liberty's limits on
-    # long nets (R10 dirty pass: 138 pins over 320 ps at SS), and the
-    # functional mode's setup is tight, so both are repaired here before hold.
+# Slew and capacitance on extracted routes went over Liberty's limits on
+# long nets (R10 dirty pass: 138 pins over 320 ps at SS), and the
+# functional mode's setup is tight, so both are repaired before hold. The
+# setup repair keeps every buffer, since the hold buffers on the port paths
+# are needed at FF.
+if {"design" in $repairs} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose
-    repair_timing -setup -setup_margin 5 -verbose
 }
-repair_timing -hold -hold_margin 5 -verbose
+if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+}
+if {"hold" in $repairs && $misses > 0} {
+    repair_timing -hold -hold_margin 5 -verbose
+}
 
 # New cells and resized ones: a resized cell is freed so that the placer can
 # legalize it, and every net of both is rerouted.
@@ -332,6 +366,10 @@ if {$step eq "repair"} {
     # The new nets and the split ones are routed globally here and listed;
     # their old wires stay until the route step destroys them.
     global_route -end_incremental
+    # A later repair session adds its nets to the list of an earlier one.
+    if {[file exists $nets_file]} {
+        set rerouted [dict merge [listed_nets $nets_file] $rerouted]
+    }
     set file [open $nets_file w]
     foreach name [lsort [dict keys $rerouted]] {
         puts $file $name

@@ -47,6 +47,13 @@ file mkdir $report_dir
 if {$view_corner ne ""} {
     read_db $build_dir/6_final.odb
 
+    # The corner and its parasitics are loaded before the SDC, as sign-off
+    # does, since the SDC refers its port delays to the register clock pin
+    # nearest the mean arrival that it measures when it is read.
+    define_scene $view_corner -mode default -liberty [set ${view_corner}_libraries]
+    set_parasitics
+    read_spef $build_dir/6_final.spef
+
     # write_timing_model adds the clock port's driving cell to every arc,
     # which hides hold at the parent. The view is written without drivers.
     rename ::set_driving_cell ::set_driving_cell_kept
@@ -55,10 +62,6 @@ if {$view_corner ne ""} {
     read_sdc $::env(SDC_FUNC)
     rename ::set_driving_cell {}
     rename ::set_driving_cell_kept ::set_driving_cell
-
-    define_scene $view_corner -mode default -liberty [set ${view_corner}_libraries]
-    set_parasitics
-    read_spef $build_dir/6_final.spef
 
     # The model carries the tree's latency, not the source's.
     set_clock_latency -source 0 [all_clocks]
@@ -76,12 +79,6 @@ if {$view_corner ne ""} {
 set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "$build_dir/5_eco.odb"}]
 puts "Final database from $final_input"
 read_db $final_input
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-foreach scene $scenes {
-    define_scene $scene -mode default -liberty [set ${scene}_libraries]
-}
-set_parasitics
 
 set block [ord::get_db_block]
 
@@ -125,8 +122,18 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
-# One SPEF read for each corner, as sign-off does.
-foreach scene $scenes {
+# One SPEF read for each corner, as sign-off does. The first corner and its
+# parasitics are loaded before the SDC, which refers its port delays to the
+# register clock pin nearest the mean arrival that it measures when read;
+# sign-off reads them in this order, one corner a session.
+set first [lindex $scenes 0]
+define_scene $first -mode default -liberty [set ${first}_libraries]
+set_parasitics
+read_spef -corner $first $build_dir/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+foreach scene [lrange $scenes 1 end] {
+    define_scene $scene -mode default -liberty [set ${scene}_libraries]
     read_spef -corner $scene $build_dir/6_final.spef
 }
 
