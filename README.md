@@ -18,9 +18,10 @@ frozen outline.
 The picture is the placed design of the frozen RTL (commit 1051fd7, the
 placement of run R07). The global-route congestion map of run R08 is in
 `doc/images/dimapur_ctx_congestion.png`, the detailed routes of run R09
-(before the ECO stage) in `doc/images/dimapur_ctx_route.png`, and the
-placed LRP revision in the same outline in
-`doc/images/dimapur_ctx_lrp_place.png`.
+(before the ECO stage) in `doc/images/dimapur_ctx_route.png`, the final
+database of the dirty pass R10a (fill on the routed database, before the
+ECO) in `doc/images/dimapur_ctx_final_r10a.png`, and the placed LRP revision
+in the same outline in `doc/images/dimapur_ctx_lrp_place.png`.
 
 ## Targets and measured results
 
@@ -42,17 +43,23 @@ model and are estimates.
 | setup / hold after repair on global routes | >= 0 | +1.0 ps at SS / +3.1 ps at FF | R08 |
 | global-route overflow | 0 | 0 (4 extra iterations) | R08, repeated exactly in R09 |
 | detailed-route violations | 0 | 2 (M3 shorts against VDD) after iteration 24 | R09 (`make route`, commit 38c1099) |
-| hold, shift mode, extracted routes before the ECO | >= 0 | core_clk -24.7 ps (235), xb_clk -8.1 ps (8) at FF | R09 (`make eco`, shift session) |
+| setup, sign-off, routed database before the ECO | >= 0 | -35.1 ps at SS (6 port paths from lat_ready and sci_ready); shift mode +2,047.7 ps | R10a (`signoff run`, full) |
+| hold, sign-off, routed database before the ECO | >= 0 | -9.3 ps at FF (145 endpoints), both modes; +12.7 ps at SS | R10a |
+| slew, sign-off, before the ECO | 320 ps | 138 pins over at SS (worst 403.9 ps) | R10a |
+| clock-pin slew at TT / port-register skew | 60 ps / 62.5 ps (xb_clk) | 105.7 ps (5 pins) / 80.3 ps at SS (1 register) | R10a |
+| power on the workload (estimate) | -- | 134.5 mW, of it 94.0 mW the SRAMs' own | R10a |
+| static IR drop (estimate) | 3% per rail | 2.44% (17.1 mV) | R10a |
+| DRC | clean | 0 violations (114 of 570 windows) | R10a |
+| LVS | clean | the two router shorts only | R10a |
 | utilization, free core area | 51% at freeze | 51.01% floorplan | R07 (floorplan log) |
 | utilization, placed | 50 to 60% (own check) | 52.5% | `make check-floorplan`, R07 placement |
 | utilization per channel, placed | at most 65% | west 39.1%, centre 59.0%, east 55.6%, mid-height 45.4% | `make check-floorplan`, R07 placement |
 | outline at freeze | about 1.5:1, long side east-west | die 299.052 x 182.520 um, 54,583.0 um2 (1.638) | floorplan log, commit 9457b3c; `make check-floorplan` |
 | LRP fill in the frozen outline | about 55% | 53.85% floorplan; 55.1% placed, channels at most 62.2% | `make lrp-fit`, commit 5d0b000; `make place check-floorplan` on the LRP build, commit 5371c34 (R09) |
 | LRP core_clk setup at SS, placed | -- | +118.4 ps, ideal clocks | LRP placement log, R09 |
-| SLVT share | at most 28% of cells | 17.3% (13,551 of 78,156 cells) after the tree | `scripts/check_vt_mix.tcl` on the R07 database |
-| crossings, structure, equivalence, RTL match, gate-level runs | pass | PASS on the clock tree database | `signoff --only` on the R07 database |
-| static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| SLVT share | at most 28% of cells | 17.2% (13,553 of 78,980 cells) | `make check-vt` script on the R10a final database |
+| scan shift, crossing-bus stages, final floorplan checks | pass | PASS (8 chains, 13,620 flops; 528 bits through 2 stages; both modes) | own scripts on the R10a final database |
+| crossings, structure, equivalence, RTL match, gate-level runs, SDC, exceptions | pass | PASS | R10a (`signoff run`, full) |
 
 ## Build and test
 
@@ -106,27 +113,39 @@ constraints of both modes, the flow through placement with its CI check and
 global routing without overflow, and the crossing entries of the sign-off
 configuration.
 
+The first full pass to GDS ran (R10a): a final database, GDS and timing
+views from the routed database without the ECO, and the full `signoff run`
+in both modes at SS, TT and FF, which ended SIGNOFF FAIL. DRC found no
+violation, static IR drop is 2.44%, and equivalence, RTL match, structure,
+crossings, gate-level runs, SDC, exceptions and the project's own checks
+pass. What fails is open below.
+
 Open, each with its row in `signoff/pending`:
 
-- the first full pass to GDS: detailed routing of run R09 ran to its
-  end at iteration 24 (3 h 52 min for the stage) with the same two M3
-  shorts against VDD as R08. The new ECO stage (`make eco`) reroutes them
-  and repairs hold on extracted parasitics; its shift-mode session added
-  714 cells, and the router's first iteration on the routed database took
-  34.6 minutes and left 3,218 violations, so the run was stopped with the
-  session. There is no final database, GDS or full `signoff run` yet. The
-  next step is hold repair of both modes on global routes with a margin
-  for the 25 ps gap between estimates and extraction, leaving the ECO only
-  the two shorts (R09);
-- hold on extracted routes: the shift mode misses by -24.7 ps at FF on
-  235 core_clk endpoints and -8.1 ps on 8 xb_clk endpoints (R09), far more
-  than the global-route estimates showed; the functional mode has not been
-  read on extracted routes yet. The routing stage's own table after
-  detailed routing repeats the estimates, so it is no measurement;
+- setup at SS: -35.1 ps on 6 port paths from `lat_ready` and `sci_ready`,
+  which still feed logic directly rather than a register at the pin (R10a);
+- hold at FF: -9.3 ps on 145 endpoints in both modes (R10a);
+- slew: 138 pins over 320 ps at SS, 25 at TT and 26 at FF (R10a);
+- the two M3 shorts against VDD left by detailed routing (R09), which LVS
+  also finds;
+- clocks: one xb_clk port register hangs on a level-3 tree net and arrives
+  80.3 ps before the mean at SS (at most 62.5 ps), and five register clock
+  pins on a 128 um net of a repair buffer have 105.7 ps of slew at TT (at
+  most 60 ps). A clock ECO that gives such registers a leaf buffer is not
+  written yet;
+- the sign-off record (runs/signoff.csv), written by the first full run with
+  `--record` on a database without misses.
+
+The ECO stage (`make eco`) repairs slew, setup and hold in the functional
+mode and hold in the shift mode, on sign-off's reference pin for the port
+budgets, moves the cells at the two shorts, and detail-routes every changed
+net once (R10b). Its state at the time of this commit is in the runs record
+R10.
+
+Also open, with no sign-off row:
+
 - the outline's aspect is 1.64, near the top of the 1.35 to 1.65 band of
   the project's check, because the mid-height channel is held at 12 um;
-- `lat_ready` and `sci_ready` still feed logic directly rather than a register
-  at the pin (`lat_ready` no longer reaches the latent queue's clock gates);
 - the LRP revision is placed in the frozen outline (R09, every
   floorplan check passes) but has no clock tree or routes yet;
 - the ungated register tree and the gated subtrees are balanced coarsely
@@ -136,8 +155,9 @@ Installed Verilator 5.046 builds immediate assertions by default, so the
 sign-off bench already checks the RTL assertions; `make check-assert` builds
 the bench with `--assert` explicitly.
 
-CI (`.ci/run`, which runs `make test`) last passed in 1,716 s.
+CI (`.ci/run`, which runs `make test`) last passed in 1,888 s.
 
 The figures above come from the runs named in each row, on the RTL of
 commit 016b3c4 (the rtl check) or earlier commits named in the row, and the
-runs R07, R08 and R09 (flow of commit 5371c34).
+runs R07, R08, R09 (flow of commit 5371c34) and R10 (flow of commit
+e4eca6d for the dirty pass R10a).
