@@ -100,7 +100,6 @@ if {![file exists $drc_input]} {
 read_db $input
 set first [lindex $corners 0]
 define_scene $first -mode default -liberty [set ${first}_libraries]
-set_parasitics
 read_spef -corner $first $spef_input
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
@@ -108,6 +107,9 @@ foreach corner [lrange $corners 1 end] {
     define_scene $corner -mode default -liberty [set ${corner}_libraries]
     read_spef -corner $corner $spef_input
 }
+# Layer RC is sized to the scenes defined when it is set (it fails on a
+# scene defined later), so it is set once all are.
+set_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 

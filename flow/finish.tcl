@@ -128,7 +128,6 @@ write_spef $build_dir/6_final.spef
 # sign-off reads them in this order, one corner a session.
 set first [lindex $scenes 0]
 define_scene $first -mode default -liberty [set ${first}_libraries]
-set_parasitics
 read_spef -corner $first $build_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -136,6 +135,9 @@ foreach scene [lrange $scenes 1 end] {
     define_scene $scene -mode default -liberty [set ${scene}_libraries]
     read_spef -corner $scene $build_dir/6_final.spef
 }
+# Layer RC is sized to the scenes defined when it is set (it fails on a
+# scene defined later), so it is set once all are.
+set_parasitics
 
 proc report_slack_table {stage} {
     set groups [lmap clock [all_clocks] {get_name $clock}]
