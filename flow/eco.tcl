@@ -302,8 +302,9 @@ foreach inst [$block getInsts] {
 }
 puts "Cells added: $added, resized: $resized, nets to reroute: [dict size $rerouted]"
 
-# A short that the router left against a supply net sits where a pin of its
-# net meets a grid via stack (R09: M3 pads at the row rails). Each cell of
+# The router left shorts against a supply net where it could not reach a
+# pin otherwise (R09: two on M3 at row boundaries, which points to the
+# grid's via stacks at the rails; not confirmed in the layout). Each cell of
 # the short's nets within 2 um of it moves 2.16 um (40 sites) away from it
 # along the row, and every net of those cells is rerouted.
 proc move_from_shorts {} {

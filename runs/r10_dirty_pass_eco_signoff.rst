@@ -9,11 +9,10 @@ Runs, all from the routed database of R09 (flow/route.tcl of commit
   ``FINAL_INPUT=build/dimapur_ctx/5_route.odb`` (the routed database, no
   ECO), the GDS and both timing views by the recipes of flow/backend.mk,
   the project's own checks, and ``signoff run signoff/dimapur_ctx.toml -j 4``.
-- R10b, ECO: the recipe of ``5_eco.odb`` in flow/backend.mk (commit
-  71fe63a and its fix in the next commit) run by hand, since the cached
-  placement database had been deleted (see below).
-- R10c, final: flow/finish.tcl on the ECO's database, the GDS, the views,
-  the project's checks and ``signoff run signoff/dimapur_ctx.toml --record``.
+- R10b, ECO: the recipe of ``5_eco.odb`` in flow/backend.mk (commits
+  71fe63a and 9d7e0e8) run by hand, since the cached placement database
+  had been deleted (see below). It was stopped in detailed routing, so no
+  final database came from it.
 
 Eight threads for every OpenROAD session, twelve for detailed routing.
 
@@ -95,3 +94,72 @@ ECO's own table equals sign-off's to the tenth of a picosecond:
 Layer RC must be set once all corners are defined: set before the second
 corner, the estimator failed an assertion (a vector index) in the first
 attempt, and set twice it failed another.
+
+R10b: the ECO
+=============
+
+The recipe of ``5_eco.odb`` (flow/backend.mk) ran by hand on the cached
+routed database. A first ``make eco`` had started the flow again from the
+floorplan, since a change to flow/setup.tcl (since moved to flow/rc.tcl)
+changed the keys of every stage, and it deleted the cached placement
+database before it was stopped. ``make place`` later rebuilt that database
+on eight threads (1,233 s), and the clock tree stage's key came out equal
+to the one it had before, so the placement repeats exactly and the later
+stages stay valid.
+
+Extraction (flow/extract.tcl, cut resistance set per via layer) took 90 s.
+The repair session in the functional mode (318 s, peak 3.4 GB):
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 99 slew violations.
+   [INFO RSZ-0039] Resized 17 instances.
+   [INFO RSZ-0038] Inserted 157 buffers in 99 nets.
+   [INFO RSZ-0094] Found 7 endpoints with setup violations.
+       final |   0 |   2 |   0 |   0 |   2 | +0.0% |   17.474 | ... | u_sequencer/tile_end$_SDFF_PP0_/D
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   [INFO RSZ-0046] Found 459 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 506 hold buffers.
+   Cells added: 663, resized: 19, nets to reroute: 1291
+
+The route session in the shift mode found no hold miss left (every clock
+at +5.0 ps or more at FF), moved the three cells at the two shorts by
+2.16 um, and routed the 1,293 listed nets and the shorted ones in detail
+(twelve threads):
+
+.. code-block:: text
+
+   call  iteration   0      1      2     3     4     5     6     7
+   1     violations  5114   1065   (stopped: DRT-1231, u_weight_fetch/weight_word[85]$_DFF_P_/SE has no access point)
+   2     violations  6090   2011   1886  996   967   965   965   965
+
+Iteration 0 of each call took about 35 and 27 minutes, iteration 1 about
+22, iterations 3 to 7 of the second call about 2 to 8 minutes each. The
+retry for a pin without access point destroys the wires of the pin's
+whole net, here a scan-enable net of more than 100 pins, and runs the
+router again from its first iteration; this cost more than the repair
+itself. From iteration 4 the count stood at 965 to 967 for four
+iterations, so the run was stopped in iteration 8, about 2 h 50 min after the
+router first started. The router writes its violation report only at its
+end, so the kind and place of the 965 violations were not read.
+
+Diagnosis and next step
+=======================
+
+Two ECO runs on the routed database (R09 and this one) cost as much as the
+detailed route itself and did not converge in the time left. The repairs
+that the ECO makes are now known to be right on sign-off's view (the
+tables above), so the next run makes them on global routes in
+flow/route.tcl, before detailed routing, with the SDC read after the first
+corner's parasitics there too, and leaves the ECO only what detailed
+routing leaves. Not run yet. The two clock items need a change to the
+tree (a leaf buffer for a register hung on an upper tree net), also not
+written yet.
+
+What was not run
+================
+
+No final database, GDS or sign-off run came from the ECO, so the figures
+of this record's tables are those of the dirty pass R10a. The full run was
+made without ``--record``, so runs/signoff.csv is not written. The LRP
+revision was not taken further than its placement (R09).

@@ -74,7 +74,7 @@ files; each stage runs again only when its inputs' content changes.
 |---|---|
 | `make test` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through placement with the floorplan check, and `signoff run --early` |
 | `make synth floorplan place` | the flow stages up to placement |
-| `make cts route eco final` | clock tree with scan regrouping, routing, the ECO on the routed database (hold in each mode, reroute of violating nets), fill, final database, GDS and timing views |
+| `make cts route eco final` | clock tree with scan regrouping, routing, the ECO on the routed database (slew, setup and hold in the functional mode, hold in the shift mode, cells moved off supply shorts, one reroute of every changed net), fill, final database, GDS and timing views |
 | `make signoff` | every stage to GDS, the project's own checks and the full `signoff run` |
 | `make lrp-fit` | the LRP revision synthesized and floorplanned in the frozen outline |
 | `make test-lrp` | the LRP revision's design, bench, coverage and mutants |
@@ -127,7 +127,8 @@ Open, each with its row in `signoff/pending`:
 - hold at FF: -9.3 ps on 145 endpoints in both modes (R10a);
 - slew: 138 pins over 320 ps at SS, 25 at TT and 26 at FF (R10a);
 - the two M3 shorts against VDD left by detailed routing (R09), which LVS
-  also finds;
+  also finds; both lie at row boundaries, which points to the grid's
+  via stacks at the rails (not confirmed in the layout);
 - clocks: one xb_clk port register hangs on a level-3 tree net and arrives
   80.3 ps before the mean at SS (at most 62.5 ps), and five register clock
   pins on a 128 um net of a repair buffer have 105.7 ps of slew at TT (at
@@ -139,8 +140,12 @@ Open, each with its row in `signoff/pending`:
 The ECO stage (`make eco`) repairs slew, setup and hold in the functional
 mode and hold in the shift mode, on sign-off's reference pin for the port
 budgets, moves the cells at the two shorts, and detail-routes every changed
-net once (R10b). Its state at the time of this commit is in the runs record
-R10.
+net once. In run R10b its repairs matched sign-off's view (setup -35.1 ps
+to +17.5 ps on the port paths, 99 slew nets, 506 hold buffers, no shift
+miss left), but its detailed routing stood at 965 violations for four
+iterations and was stopped, so it gave no final database. The next step is
+to make these repairs on global routes in the routing stage, before
+detailed routing (runs record R10).
 
 Also open, with no sign-off row:
 
