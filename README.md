@@ -160,7 +160,9 @@ Installed Verilator 5.046 builds immediate assertions by default, so the
 sign-off bench already checks the RTL assertions; `make check-assert` builds
 the bench with `--assert` explicitly.
 
-CI (`.ci/run`, which runs `make test`) last passed in 1,888 s.
+CI (`.ci/run`, which runs `make test`) last passed in 1,888 s; `.ci/run` on a
+clean clone of commit b21564d, with an empty HOME, passed in 1,588 s on this
+machine.
 
 The figures above come from the runs named in each row, on the RTL of
 commit 016b3c4 (the rtl check) or earlier commits named in the row, and the
