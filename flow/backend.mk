@@ -57,7 +57,9 @@ route: $(BUILD_DIR)/5_route.odb
 # Hold repair and violation clean-up on the routed database
 # ------------------------------------------------------------------------------
 
-# The functional mode first, where setup is tight, then the shift mode, each
+# Threshold-voltage swaps first (flow/eco_swap.tcl), which leave every wire
+# in place, then buffers for what swaps could not mend. The functional mode
+# first, where setup is tight, then the shift mode, each
 # in a session of its own on extracted parasitics. The first session repairs
 # slew, capacitance, setup and hold, places its cells and routes them
 # globally; the second repairs the hold of its own
@@ -67,18 +69,23 @@ route: $(BUILD_DIR)/5_route.odb
 # with nothing to repair keeps the database as it is. The second session
 # writes the SPEF of its database.
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/reports/5_route_drc.rpt $(FLOW_SCRIPTS) flow/eco.tcl \
-              flow/extract.tcl flow/rc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+              flow/eco_swap.tcl flow/extract.tcl flow/rc.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 $(KEY_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stage_key,$(ECO_INPUTS))
 
 $(BUILD_DIR)/5_eco.odb: $(KEY_DIR)/eco.key
 	@mkdir -p $(LOG_DIR)
-	rm -f $@ $(BUILD_DIR)/5_eco_func.odb $(BUILD_DIR)/5_eco_nets.txt $(BUILD_DIR)/5_route.spef
+	rm -f $@ $(BUILD_DIR)/5_eco_func.odb $(BUILD_DIR)/5_eco_nets.txt $(BUILD_DIR)/5_route.spef \
+		$(BUILD_DIR)/5_swap_func.odb
 	EXTRACT_INPUT=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
 		$(TIME) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_route_extract.log
 	@test -s $(BUILD_DIR)/5_route.spef
-	ECO_STEP=repair ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/5_route.odb ECO_SPEF=$(BUILD_DIR)/5_route.spef \
+	SWAP_MODE=func SWAP_INPUT=$(BUILD_DIR)/5_route.odb SWAP_SPEF=$(BUILD_DIR)/5_route.spef \
+		SWAP_OUTPUT=$(BUILD_DIR)/5_swap_func.odb \
+		$(TIME) $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOG_DIR)/5_swap_func.log
+	@test -s $(BUILD_DIR)/5_swap_func.odb
+	ECO_STEP=repair ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/5_swap_func.odb ECO_SPEF=$(BUILD_DIR)/5_route.spef \
 		ECO_NETS=$(BUILD_DIR)/5_eco_nets.txt ECO_DRC=$(BUILD_DIR)/reports/5_route_drc.rpt \
 		ECO_OUTPUT=$(BUILD_DIR)/5_eco_func.odb ECO_LOG=$(LOG_DIR)/5_eco_func.log \
 		$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco_func.log

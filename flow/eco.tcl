@@ -45,8 +45,9 @@ lappend fast_libraries $sram_master
 # ECO_DRC     the router's violation report for the routed database
 # ECO_OUTPUT  database written; the route step's violation report goes to reports/
 # ECO_LOG     this session's log, read when the router stops
-# ECO_REPAIRS what is repaired: design (slew, capacitance), setup, hold;
-#             by default "design setup hold" in the repair step and "hold"
+# ECO_REPAIRS what is repaired: clock (registers on inner tree nets),
+#             design (slew, capacitance), setup, hold;
+#             by default "clock design setup hold" in the repair step and "hold"
 #             in the route step
 # ECO_CORNERS the corners loaded, "slow fast" by default; a setup repair of
 #             port paths runs on "slow" alone, as sign-off times each corner
@@ -63,10 +64,10 @@ if {$step ni {repair route}} {
 set nets_file  $::env(ECO_NETS)
 set mode       $::env(ECO_MODE)
 set repairs    [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) :
-                      ($step eq "repair" ? {design setup hold} : {hold})}]
+                      ($step eq "repair" ? {clock design setup hold} : {hold})}]
 set corners    [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
 foreach repair $repairs {
-    if {$repair ni {design setup hold}} {
+    if {$repair ni {clock design setup hold}} {
         error "eco.tcl: unknown repair $repair in ECO_REPAIRS"
     }
 }
@@ -262,30 +263,115 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The tree builder left a few registers on nets that also feed clock
+# buffers (R10a: u_xbus_pipe/stage1[232] on a level-3 net of xb_clk, 80 ps
+# before the mean of the port registers against a limit of 62.5 ps; and
+# g_mean[2].entry[17] on a net that a repair buffer drives over 128 um, with
+# 106 ps of clock slew at TT against 60). Each such register moves to the
+# output net of the nearest leaf buffer on its net, at the level of its
+# peers. Where that buffer is over 15 um away (R11: two registers 72 and
+# 78 um from the nearest), a new leaf buffer of the tree's cell is placed
+# beside the register instead. Every net changed is rerouted.
+proc move_inner_registers {} {
+    global block rerouted
+    set moved 0
+    set added 0
+    set reach [expr {15 * [$block getDbUnitsPerMicron]}]
+    set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    foreach pin [all_registers -clock_pins] {
+        lassign [sta::sta_to_db_pin $pin] iterm bterm
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set register [$iterm getInst]
+        set box [$register getBBox]
+        set best NULL
+        set best_distance 0
+        foreach other [$net getITerms] {
+            set buffer [$other getInst]
+            if {![string match "clkbuf_leaf_*" [$buffer getName]] || [[$other getMTerm] getName] ne "A"} {
+                continue
+            }
+            set other_box [$buffer getBBox]
+            set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $buffer
+                set best_distance $distance
+            }
+        }
+        if {$best eq "NULL"} {
+            continue
+        }
+        if {$best_distance > $reach} {
+            incr added
+            set buffer [odb::dbInst_create $block $leaf_master clkbuf_eco_leaf_$added]
+            set leaf [odb::dbNet_create $block clknet_eco_leaf_$added]
+            $leaf setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $leaf
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $leaf
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            puts "Clock pin [get_full_name $pin] gets the new leaf buffer [$buffer getName] on [$net getName]"
+            dict set rerouted [$net getName] $net
+            dict set rerouted [$leaf getName] $leaf
+            incr moved
+            continue
+        }
+        set target [[$best findITerm Y] getNet]
+        puts "Clock pin [get_full_name $pin] moves from [$net getName] to [$target getName],\
+              [expr {$best_distance / 1000.0}] um from [$best getName]"
+        $iterm disconnect
+        $iterm connect $target
+        dict set rerouted [$net getName] $net
+        dict set rerouted [$target getName] $target
+        incr moved
+    }
+    puts "New leaf buffers: $added"
+    return $moved
+}
+
 global_route -start_incremental
+if {"clock" in $repairs} {
+    puts "Registers moved off inner clock nets: [move_inner_registers]"
+}
 # Slew and capacitance on extracted routes went over Liberty's limits on
 # long nets (R10 dirty pass: 138 pins over 320 ps at SS), and the
 # functional mode's setup is tight, so both are repaired before hold. The
 # setup repair keeps every buffer, since the hold buffers on the port paths
-# are needed at FF.
+# are needed at FF. Threshold-voltage swaps (flow/eco_swap.tcl) came first,
+# so these repairs meet only what swaps could not mend; nets that keep their
+# wires keep their parasitics exactly, so the margins cover only the
+# rerouted ones.
 if {"design" in $repairs} {
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_design -slew_margin 5 -cap_margin 5 -verbose
 }
 if {"setup" in $repairs} {
     repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 }
-if {"hold" in $repairs && $misses > 0} {
-    repair_timing -hold -hold_margin 5 -verbose
+# Hold is repaired whatever the count above, since the clock moves change it.
+if {"hold" in $repairs} {
+    repair_timing -hold -hold_margin 2 -verbose
 }
 
 # New cells and resized ones: a resized cell is freed so that the placer can
 # legalize it, and every net of both is rerouted.
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $kept $name]} {
         if {[dict get $kept $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        # A threshold-voltage swap keeps the outline and pins: no reroute.
+        set before [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $kept $name] ""]
+        set after  [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""]
+        if {$before eq $after} {
+            incr swapped
             continue
         }
         incr resized
@@ -300,7 +386,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "Cells added: $added, resized: $resized, nets to reroute: [dict size $rerouted]"
+puts "Cells added: $added, resized: $resized, swapped: $swapped, nets to reroute: [dict size $rerouted]"
 
 # The router left shorts against a supply net where it could not reach a
 # pin otherwise (R09: two on M3 at row boundaries, which points to the

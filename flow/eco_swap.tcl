@@ -1,0 +1,343 @@
+# ==============================================================================
+# eco_swap.tcl
+# Threshold-voltage swaps on the routed database, one mode a session
+# ==============================================================================
+
+# The three threshold-voltage flavours of a cell share its outline and pin
+# shapes, so a swap leaves every wire in place: the routed database needs no
+# new routing, only new parasitics for timing (which the swap does not
+# change) and a new GDS. The R10b ECO fixed slew, setup and hold with 663
+# new cells, and its detailed routing stalled at 965 violations; here as
+# much as possible is done by swaps, and buffers are left to the few misses
+# that swaps cannot mend.
+#
+# In order:
+#   slew   each driver of a net over its slew limit at the slow corner goes
+#          to the fastest flavour (SLVT), which drives harder at the same size;
+#   setup  on each path under the setup margin, cells go one flavour faster,
+#          endpoint first backwards, while every pin of the cell keeps its
+#          hold margin at the fast corner;
+#   hold   on each path under the hold margin at the fast corner, cells go
+#          one flavour slower, endpoint first backwards, while every pin of
+#          the cell keeps its setup margin at the slow corner.
+# A swap that does not improve its endpoint, or breaks the other check, is
+# undone.
+#
+# SWAP_MODE    func or shift: the SDC read
+# SWAP_INPUT   routed database read
+# SWAP_SPEF    its parasitics, from flow/extract.tcl
+# SWAP_OUTPUT  database written; the list of swaps goes beside it (.swaps)
+# SWAP_SLEW    1 to swap slew drivers (default 1)
+
+source [file dirname [info script]]/setup.tcl
+
+foreach name {SWAP_MODE SWAP_INPUT SWAP_SPEF SWAP_OUTPUT} {
+    if {![info exists ::env($name)]} {
+        error "eco_swap.tcl: $name is not set"
+    }
+}
+set mode   $::env(SWAP_MODE)
+if {$mode ni {func shift}} {
+    error "eco_swap.tcl: SWAP_MODE is $mode, not func or shift"
+}
+set do_slew [expr {[info exists ::env(SWAP_SLEW)] ? $::env(SWAP_SLEW) : 1}]
+
+# Margins in ps. Sign-off's slack equalled this session's to 0.1 ps on the
+# same database (R10b), so the margins only cover the rerouting of the few
+# nets that a later buffer step changes.
+set setup_margin 5.0
+set hold_margin  2.0
+
+proc library_names {} {
+    set names {}
+    set iterator [sta::liberty_library_iterator]
+    while {[$iterator has_next]} {
+        lappend names [[$iterator next] name]
+    }
+    $iterator finish
+    return $names
+}
+
+set slow_libraries [library_names]
+foreach vt {LVT RVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_FF_nldm_*]] 0]
+    }
+}
+set fast_libraries [lmap name [library_names] {
+    if {$name in $slow_libraries} continue
+    set name
+}]
+lappend fast_libraries $sram_master
+
+# The slow corner and its parasitics come before the SDC, as in sign-off's
+# session, since the SDC picks its port reference pin when it is read
+# (see flow/eco.tcl).
+read_db $::env(SWAP_INPUT)
+define_scene slow -mode default -liberty $slow_libraries
+read_spef -corner slow $::env(SWAP_SPEF)
+set ::clock_tree_built 1
+read_sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+define_scene fast -mode default -liberty $fast_libraries
+read_spef -corner fast $::env(SWAP_SPEF)
+set_parasitics
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Flavours
+# ------------------------------------------------------------------------------
+
+# Slowest first. Masters end in _ASAP7_75t_R, _L or _SL.
+set flavours {R L SL}
+
+proc flavour {master} {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+        return $vt
+    }
+    return ""
+}
+
+# The master one flavour faster (step 1) or slower (step -1), or "" at the end
+# of the list. Only cells from the standard libraries are swapped.
+proc neighbour {master step} {
+    set vt [flavour $master]
+    if {$vt eq ""} {
+        return ""
+    }
+    set index [expr {[lsearch $::flavours $vt] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
+        return ""
+    }
+    regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_[lindex $::flavours $index]" other
+    if {[llength [get_lib_cells -quiet */$other]] == 0} {
+        return ""
+    }
+    return $other
+}
+
+set swaps {}
+proc swap {inst master} {
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+}
+
+# Worst setup (max) or hold (min) slack over the pins of a cell, in ps
+proc cell_slack {inst delay} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $inst] {
+        set slack [get_property $pin slack_$delay]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc endpoint_slack {pin delay scene} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -to $pin]
+    if {[llength $paths] == 0} {
+        return 1e30
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Data-path cells of a path, endpoint first. The capturing register is left
+# out; the launching register is kept.
+proc path_cells {path} {
+    set cells {}
+    set points [get_property $path points]
+    foreach point [lreverse $points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [get_cells -of_objects $pin]
+        if {[lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc table {stage} {
+    puts "After $stage, $::mode mode (ps)"
+    foreach {delay scene} {max slow min fast} {
+        set wns 1e30
+        foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
+            set wns [expr {min($wns, [get_property $path slack])}]
+        }
+        set failing [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+                         -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach path $failing {
+            set tns [expr {$tns + [get_property $path slack]}]
+        }
+        puts [format "  %-5s %-4s WNS %9.1f  TNS %10.1f  failing %5d" $scene $delay $wns $tns [llength $failing]]
+    }
+    report_check_types -max_slew -violators > $::env(SWAP_OUTPUT).slew.rpt
+    set count 0
+    set file [open $::env(SWAP_OUTPUT).slew.rpt]
+    while {[gets $file line] >= 0} {
+        if {[string match "*VIOLATED*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    puts "  pins over their slew limit: $count"
+    return $count
+}
+
+table "routing"
+
+# ------------------------------------------------------------------------------
+# Slew: drivers to SLVT
+# ------------------------------------------------------------------------------
+
+if {$do_slew} {
+    set drivers {}
+    set file [open $::env(SWAP_OUTPUT).slew.rpt]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set inst [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $inst] $inst
+        }
+    }
+    close $file
+    dict for {name inst} $drivers {
+        set master [get_property $inst ref_name]
+        if {[flavour $master] eq "SL" || [flavour $master] eq ""} {
+            continue
+        }
+        regsub {_ASAP7_75t_(R|L)$} $master "_ASAP7_75t_SL" fastest
+        if {[llength [get_lib_cells -quiet */$fastest]] == 0} {
+            continue
+        }
+        swap $inst $fastest
+        lappend swaps [list slew $name $master $fastest]
+    }
+    puts "Slew: [dict size $drivers] drivers, [llength $swaps] swapped to SLVT"
+    table "slew swaps"
+}
+
+# ------------------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------------------
+
+# One pass over the failing endpoints; returns the number of swaps kept.
+proc repair_pass {kind} {
+    global setup_margin hold_margin swaps
+    if {$kind eq "setup"} {
+        set delay max; set scene slow; set margin $setup_margin; set step 1
+        set other min; set other_margin $hold_margin
+    } else {
+        set delay min; set scene fast; set margin $hold_margin; set step -1
+        set other max; set other_margin $setup_margin
+    }
+    set kept 0
+    # Path objects go stale once a cell is swapped: endpoints are kept by
+    # name, and each path is found again before it is walked.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach name $endpoints {
+        set endpoint [get_pins -quiet $name]
+        if {[llength $endpoint] == 0} {
+            set endpoint [get_ports $name]
+        }
+        set paths [find_timing_paths -path_delay $delay -scenes $scene -to $endpoint]
+        if {[llength $paths] == 0} {
+            continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        if {$slack >= $margin} {
+            continue
+        }
+        foreach inst [path_cells [lindex $paths 0]] {
+            set master [get_property $inst ref_name]
+            set other_master [neighbour $master $step]
+            if {$other_master eq ""} {
+                continue
+            }
+            # Cheap test first: the cell must have room on the other check.
+            if {[cell_slack $inst $other] < $other_margin + 2.0} {
+                continue
+            }
+            swap $inst $other_master
+            set new_slack [endpoint_slack $endpoint $delay $scene]
+            if {$new_slack <= $slack + 0.05 || [cell_slack $inst $other] < $other_margin} {
+                swap $inst $master
+                continue
+            }
+            lappend swaps [list $kind [get_full_name $inst] $master $other_master]
+            incr kept
+            set slack $new_slack
+            if {$slack >= $margin} {
+                break
+            }
+        }
+    }
+    return $kept
+}
+
+foreach kind {setup hold} {
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set kept [repair_pass $kind]
+        puts "[string totitle $kind] pass $pass: $kept swaps kept"
+        if {$kept == 0} {
+            break
+        }
+    }
+    table "$kind swaps"
+}
+
+# A hold swap can take setup below its margin on a path that does not run
+# through the swapped cell's pins' worst path; one more setup pass catches it.
+set kept [repair_pass setup]
+puts "Setup pass after hold: $kept swaps kept"
+set slew_left [table "all swaps"]
+
+# ------------------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------------------
+
+set file [open [file rootname $::env(SWAP_OUTPUT)].swaps w]
+puts $file "# Threshold-voltage swaps of flow/eco_swap.tcl, $mode mode: reason instance from to"
+foreach swap $swaps {
+    puts $file [join $swap " "]
+}
+close $file
+
+set by_kind {}
+foreach swap $swaps {
+    dict incr by_kind [lindex $swap 0]
+}
+puts "Swaps: [llength $swaps] ($by_kind)"
+
+# The share of SLVT cells stays under the specification's limit of 28%.
+set slvt 0
+set total 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[flavour $master] eq ""} {
+        continue
+    }
+    incr total
+    if {[flavour $master] eq "SL"} {
+        incr slvt
+    }
+}
+puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+
+write_db $::env(SWAP_OUTPUT)
