@@ -28,6 +28,10 @@
 # SWAP_SPEF    its parasitics, from flow/extract.tcl
 # SWAP_OUTPUT  database written; the list of swaps goes beside it (.swaps)
 # SWAP_SLEW    1 to swap slew drivers (default 1)
+# SWAP_PROTECT list of cells that may not go slower (written beside the
+#              output of a functional-mode session, as .protect, and read
+#              by a shift-mode one): the shift mode does not see the
+#              functional mode's setup, so a hold swap there could break it
 
 source [file dirname [info script]]/setup.tcl
 
@@ -41,6 +45,17 @@ if {$mode ni {func shift}} {
     error "eco_swap.tcl: SWAP_MODE is $mode, not func or shift"
 }
 set do_slew [expr {[info exists ::env(SWAP_SLEW)] ? $::env(SWAP_SLEW) : 1}]
+set protected {}
+if {[info exists ::env(SWAP_PROTECT)]} {
+    set file [open $::env(SWAP_PROTECT)]
+    while {[gets $file name] >= 0} {
+        if {$name ne "" && ![string match "#*" $name]} {
+            dict set protected $name 1
+        }
+    }
+    close $file
+    puts "Cells that may not go slower: [dict size $protected]"
+}
 
 # Margins in ps. Sign-off's slack equalled this session's to 0.1 ps on the
 # same database (R10b), so the margins only cover the rerouting of the few
@@ -233,6 +248,21 @@ if {$do_slew} {
 # Setup and hold
 # ------------------------------------------------------------------------------
 
+# A slower cell drives its net more weakly: a hold swap is undone when any
+# pin of the cell's output nets goes over 300 ps at SS (the limit is 320),
+# since otherwise a slew swap and a hold swap undo each other (R11).
+proc slew_ok {inst} {
+    foreach driver [get_pins -of_objects $inst -filter "direction==output"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver]] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > 300.0} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # One pass over the failing endpoints; returns the number of swaps kept.
 proc repair_pass {kind} {
     global setup_margin hold_margin swaps
@@ -265,6 +295,9 @@ proc repair_pass {kind} {
             continue
         }
         foreach inst [path_cells [lindex $paths 0]] {
+            if {$step < 0 && [dict exists $::protected [get_full_name $inst]]} {
+                continue
+            }
             set master [get_property $inst ref_name]
             set other_master [neighbour $master $step]
             if {$other_master eq ""} {
@@ -276,7 +309,8 @@ proc repair_pass {kind} {
             }
             swap $inst $other_master
             set new_slack [endpoint_slack $endpoint $delay $scene]
-            if {$new_slack <= $slack + 0.05 || [cell_slack $inst $other] < $other_margin} {
+            if {$new_slack <= $slack + 0.05 || [cell_slack $inst $other] < $other_margin ||
+                ($step < 0 && ![slew_ok $inst])} {
                 swap $inst $master
                 continue
             }
@@ -300,6 +334,138 @@ foreach kind {setup hold} {
         }
     }
     table "$kind swaps"
+}
+
+# ------------------------------------------------------------------------------
+# Hold left where every data cell is at its slowest: the clock's leaf buffers
+# ------------------------------------------------------------------------------
+
+# After the reroute, 18 endpoints kept up to 9.2 ps of hold miss at FF on
+# paths whose cells were all RVT already, with over 400 ps of setup slack
+# (R11: u_requant/result_word[88] to u_latent_update/g_mean[2].entry[88]).
+# There a clock cell of the capturing register goes one flavour faster
+# (earlier capture), or one of the launching register one slower (later
+# launch), below the point where their trees part, nearest the registers
+# first. A clock cell moves every register below it, so a swap is kept only
+# if the endpoint improves, the failing hold slack at FF summed over all
+# endpoints improves, and the worst setup slack at SS stays at its margin
+# or above. Only in the functional mode, which sees both checks that bind.
+proc worst_slack {delay scene} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc hold_debt {} {
+    set debt 0.0
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $::hold_margin] {
+        set debt [expr {$debt + $::hold_margin - [get_property $path slack]}]
+    }
+    return $debt
+}
+
+# The clock cells (buffers and gates) that drive a register's clock pin,
+# nearest first, up to the clock port
+proc clock_chain {register} {
+    set chain {}
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    while {[llength $pin] && [llength $chain] < 20} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] == 0} {
+            break
+        }
+        set cell [get_cells -of_objects [lindex $driver 0]]
+        lappend chain [get_full_name $cell]
+        set pin [get_pins -quiet [get_full_name $cell]/A]
+        if {[llength $pin] == 0} {
+            set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        }
+    }
+    return $chain
+}
+
+proc clock_pass {} {
+    global setup_margin hold_margin swaps
+    set kept 0
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach name $endpoints {
+        set endpoint [get_pins -quiet $name]
+        if {[llength $endpoint] == 0} {
+            continue
+        }
+        set paths [find_timing_paths -path_delay min -scenes fast -to $endpoint]
+        if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $hold_margin} {
+            continue
+        }
+        set path [lindex $paths 0]
+        # The capturing register's clock cells below the branch point go
+        # faster, the launching register's slower, nearest the registers first.
+        set capture [clock_chain [get_cells -of_objects $endpoint]]
+        set start [get_property $path startpoint]
+        set launch {}
+        if {![get_property $start is_port]} {
+            set launch [clock_chain [get_cells -of_objects $start]]
+        }
+        set candidates {}
+        foreach cell $capture {
+            if {$cell ni $launch} {
+                lappend candidates [get_cells $cell] 1
+            }
+        }
+        foreach cell $launch {
+            if {$cell ni $capture} {
+                lappend candidates [get_cells $cell] -1
+            }
+        }
+        foreach {buffer step} $candidates {
+            set master [get_property $buffer ref_name]
+            set other_master [neighbour $master $step]
+            if {$other_master eq ""} {
+                continue
+            }
+            set slack [endpoint_slack $endpoint min fast]
+            set debt [hold_debt]
+            set setup [worst_slack max slow]
+            swap $buffer $other_master
+            set new_slack [endpoint_slack $endpoint min fast]
+            set new_debt [hold_debt]
+            set new_setup [worst_slack max slow]
+            if {$new_slack <= $slack + 0.05 || $new_debt >= $debt - 0.05 ||
+                $new_setup < min($setup, $setup_margin)} {
+                swap $buffer $master
+                continue
+            }
+            lappend swaps [list clock [get_full_name $buffer] $master $other_master]
+            incr kept
+            puts [format "Clock swap %s %s -> %s: endpoint %.1f -> %.1f ps, hold debt %.1f -> %.1f ps" \
+                      [get_full_name $buffer] $master $other_master $slack $new_slack $debt $new_debt]
+            if {$new_slack >= $hold_margin} {
+                break
+            }
+        }
+    }
+    return $kept
+}
+
+if {$mode eq "func"} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set kept [clock_pass]
+        puts "Clock pass $pass: $kept swaps kept"
+        if {$kept == 0} {
+            break
+        }
+    }
+    table "clock swaps"
+    # A moved clock can open room for data-path swaps again.
+    set kept [repair_pass hold]
+    puts "Hold pass after the clock: $kept swaps kept"
 }
 
 # A hold swap can take setup below its margin on a path that does not run
@@ -339,5 +505,21 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+
+# In the functional mode, the cells with less than 30 ps of setup slack at
+# SS are listed for a later shift-mode session, which may not slow them.
+if {$mode eq "func"} {
+    set file [open [file rootname $::env(SWAP_OUTPUT)].protect w]
+    puts $file "# Cells with under 30 ps of functional setup slack at SS (flow/eco_swap.tcl)"
+    set count 0
+    foreach inst [get_cells -hierarchical *] {
+        if {[cell_slack $inst max] < 30.0} {
+            puts $file [get_full_name $inst]
+            incr count
+        }
+    }
+    close $file
+    puts "Cells listed as protected for the shift mode: $count"
+}
 
 write_db $::env(SWAP_OUTPUT)
