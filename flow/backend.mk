@@ -60,7 +60,8 @@ route: $(BUILD_DIR)/5_route.odb
 # Threshold-voltage swaps first (flow/eco_swap.tcl), which leave every wire
 # in place, then buffers for what swaps could not mend, and after the
 # reroute swaps again in both modes, since detailed routing also reroutes
-# clock nets and moved hold at FF by up to 19 ps (R11). The functional mode
+# clock nets and moved hold at FF by up to 19 ps (R11), last with the fast
+# corner alone, as sign-off times hold. The functional mode
 # first, where setup is tight, then the shift mode, each
 # in a session of its own on extracted parasitics. The first session repairs
 # slew, capacitance, setup and hold, places its cells and routes them
@@ -79,7 +80,8 @@ $(KEY_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
 $(BUILD_DIR)/5_eco.odb: $(KEY_DIR)/eco.key
 	@mkdir -p $(LOG_DIR)
 	rm -f $@ $(BUILD_DIR)/5_eco_func.odb $(BUILD_DIR)/5_eco_nets.txt $(BUILD_DIR)/5_route.spef \
-		$(BUILD_DIR)/5_swap_func.odb $(BUILD_DIR)/5_eco_route.odb $(BUILD_DIR)/5_eco_swap_func.odb
+		$(BUILD_DIR)/5_swap_func.odb $(BUILD_DIR)/5_eco_route.odb $(BUILD_DIR)/5_eco_swap_func.odb \
+		$(BUILD_DIR)/5_eco_swap_shift.odb $(BUILD_DIR)/5_eco_swap_fast_func.odb
 	EXTRACT_INPUT=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
 		$(TIME) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_route_extract.log
 	@test -s $(BUILD_DIR)/5_route.spef
@@ -102,8 +104,16 @@ $(BUILD_DIR)/5_eco.odb: $(KEY_DIR)/eco.key
 		$(TIME) $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOG_DIR)/5_eco_swap_func.log
 	@test -s $(BUILD_DIR)/5_eco_swap_func.odb && test -f $(BUILD_DIR)/5_eco_swap_func.protect
 	SWAP_MODE=shift SWAP_INPUT=$(BUILD_DIR)/5_eco_swap_func.odb SWAP_SPEF=$(BUILD_DIR)/5_eco_route.spef \
-		SWAP_OUTPUT=$@ SWAP_PROTECT=$(BUILD_DIR)/5_eco_swap_func.protect \
+		SWAP_OUTPUT=$(BUILD_DIR)/5_eco_swap_shift.odb SWAP_PROTECT=$(BUILD_DIR)/5_eco_swap_func.protect \
 		$(TIME) $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOG_DIR)/5_eco_swap_shift.log
+	@test -s $(BUILD_DIR)/5_eco_swap_shift.odb
+	SWAP_FAST=1 SWAP_MODE=func SWAP_INPUT=$(BUILD_DIR)/5_eco_swap_shift.odb SWAP_SPEF=$(BUILD_DIR)/5_eco_route.spef \
+		SWAP_OUTPUT=$(BUILD_DIR)/5_eco_swap_fast_func.odb SWAP_PROTECT=$(BUILD_DIR)/5_eco_swap_func.protect \
+		$(TIME) $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOG_DIR)/5_eco_swap_fast_func.log
+	@test -s $(BUILD_DIR)/5_eco_swap_fast_func.odb
+	SWAP_FAST=1 SWAP_MODE=shift SWAP_INPUT=$(BUILD_DIR)/5_eco_swap_fast_func.odb SWAP_SPEF=$(BUILD_DIR)/5_eco_route.spef \
+		SWAP_OUTPUT=$@ SWAP_PROTECT=$(BUILD_DIR)/5_eco_swap_func.protect \
+		$(TIME) $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOG_DIR)/5_eco_swap_fast_shift.log
 	cp $(BUILD_DIR)/5_eco_route.spef $(BUILD_DIR)/5_eco.spef
 	@test -s $@ && test -s $(BUILD_DIR)/5_eco.spef
 

@@ -32,8 +32,32 @@
 #              output of a functional-mode session, as .protect, and read
 #              by a shift-mode one): the shift mode does not see the
 #              functional mode's setup, so a hold swap there could break it
+# SWAP_FAST    1 for a hold session with the fast corner alone (default 0)
+#
+# With the slow corner's libraries loaded too, the fast corner misses some
+# arcs of the XOR, XNOR and half-adder cells, whose timing groups differ
+# between the two libraries' versions (STA-1111), and took another edge
+# through them: +2.4 ps of hold where sign-off, with the fast libraries
+# alone, found -0.7 ps (R11, u_mac_array/g_lane[9].u_lane/acc_q[8]). A
+# fast-only session therefore ends the ECO. It cannot see setup at SS, so
+# it slows no cell of the protected list.
 
-source [file dirname [info script]]/setup.tcl
+set fast_only [expr {[info exists ::env(SWAP_FAST)] && $::env(SWAP_FAST)}]
+if {!$fast_only} {
+    source [file dirname [info script]]/setup.tcl
+} else {
+    # flow/setup.tcl without its slow-corner Liberty
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+    set build_dir    $::env(BUILD_DIR)
+    set_thread_count 8
+    source $platform_dir/liberty_suppressions.tcl
+    proc set_parasitics {} {
+        source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+        set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+        set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+    }
+    set sram_master fakeram7_256x256
+}
 
 foreach name {SWAP_MODE SWAP_INPUT SWAP_SPEF SWAP_OUTPUT} {
     if {![info exists ::env($name)]} {
@@ -73,28 +97,69 @@ proc library_names {} {
     return $names
 }
 
+# The clock gate's arcs from CLK to GCLK hold only "when (ENA) + (!ENA *
+# SE)", and sign-off times them unconditionally. The fast corner, where
+# hold binds, is read from a run-time copy of the sequential library
+# without that condition (in the build folder, not committed), so that its
+# clock gates are timed as sign-off times them.
+proc unconditional_icg {library} {
+    set copy_dir $::build_dir/liberty
+    file mkdir $copy_dir
+    set copy $copy_dir/[file tail $library]
+    set in [open $library]
+    set text [read $in]
+    close $in
+    set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+    if {$count == 0} {
+        error "eco_swap.tcl: no clock-gate condition found in $library"
+    }
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    puts "Clock-gate conditions taken out of [file tail $library]: $count"
+    return $copy
+}
+
 set slow_libraries [library_names]
 foreach vt {LVT RVT SLVT} {
     foreach family {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_FF_nldm_*]] 0]
+        set library [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_FF_nldm_*]] 0]
+        if {$family eq "SEQ"} {
+            set library [unconditional_icg $library]
+        }
+        read_liberty $library
     }
+}
+if {$fast_only} {
+    read_liberty $platform_dir/lib/NLDM/fakeram7_256x256.lib
 }
 set fast_libraries [lmap name [library_names] {
     if {$name in $slow_libraries} continue
     set name
 }]
-lappend fast_libraries $sram_master
+if {!$fast_only} {
+    lappend fast_libraries $sram_master
+}
 
 # The slow corner and its parasitics come before the SDC, as in sign-off's
 # session, since the SDC picks its port reference pin when it is read
 # (see flow/eco.tcl).
 read_db $::env(SWAP_INPUT)
-define_scene slow -mode default -liberty $slow_libraries
-read_spef -corner slow $::env(SWAP_SPEF)
-set ::clock_tree_built 1
-read_sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
-define_scene fast -mode default -liberty $fast_libraries
-read_spef -corner fast $::env(SWAP_SPEF)
+if {!$fast_only} {
+    set scenes {slow fast}
+    define_scene slow -mode default -liberty $slow_libraries
+    read_spef -corner slow $::env(SWAP_SPEF)
+    set ::clock_tree_built 1
+    read_sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+    define_scene fast -mode default -liberty $fast_libraries
+    read_spef -corner fast $::env(SWAP_SPEF)
+} else {
+    set scenes {fast}
+    define_scene fast -mode default -liberty $fast_libraries
+    read_spef -corner fast $::env(SWAP_SPEF)
+    set ::clock_tree_built 1
+    read_sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+}
 set_parasitics
 
 set block [ord::get_db_block]
@@ -180,6 +245,9 @@ proc path_cells {path} {
 proc table {stage} {
     puts "After $stage, $::mode mode (ps)"
     foreach {delay scene} {max slow min fast} {
+        if {$scene ni $::scenes} {
+            continue
+        }
         set wns 1e30
         foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
             set wns [expr {min($wns, [get_property $path slack])}]
@@ -211,7 +279,7 @@ table "routing"
 # Slew: drivers to SLVT
 # ------------------------------------------------------------------------------
 
-if {$do_slew} {
+if {$do_slew && !$fast_only} {
     set drivers {}
     set file [open $::env(SWAP_OUTPUT).slew.rpt]
     while {[gets $file line] >= 0} {
@@ -325,7 +393,7 @@ proc repair_pass {kind} {
     return $kept
 }
 
-foreach kind {setup hold} {
+foreach kind [expr {$fast_only ? {hold} : {setup hold}}] {
     for {set pass 1} {$pass <= 4} {incr pass} {
         set kept [repair_pass $kind]
         puts "[string totitle $kind] pass $pass: $kept swaps kept"
@@ -454,7 +522,7 @@ proc clock_pass {} {
     return $kept
 }
 
-if {$mode eq "func"} {
+if {$mode eq "func" && !$fast_only} {
     for {set pass 1} {$pass <= 3} {incr pass} {
         set kept [clock_pass]
         puts "Clock pass $pass: $kept swaps kept"
@@ -470,8 +538,10 @@ if {$mode eq "func"} {
 
 # A hold swap can take setup below its margin on a path that does not run
 # through the swapped cell's pins' worst path; one more setup pass catches it.
-set kept [repair_pass setup]
-puts "Setup pass after hold: $kept swaps kept"
+if {!$fast_only} {
+    set kept [repair_pass setup]
+    puts "Setup pass after hold: $kept swaps kept"
+}
 set slew_left [table "all swaps"]
 
 # ------------------------------------------------------------------------------
@@ -506,14 +576,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
 
-# In the functional mode, the cells with less than 30 ps of setup slack at
-# SS are listed for a later shift-mode session, which may not slow them.
-if {$mode eq "func"} {
+# In the functional mode, the cells with less than 50 ps of setup slack at
+# SS are listed for later shift-mode and fast-only sessions, which may not
+# slow them.
+if {$mode eq "func" && !$fast_only} {
     set file [open [file rootname $::env(SWAP_OUTPUT)].protect w]
-    puts $file "# Cells with under 30 ps of functional setup slack at SS (flow/eco_swap.tcl)"
+    puts $file "# Cells with under 50 ps of functional setup slack at SS (flow/eco_swap.tcl)"
     set count 0
     foreach inst [get_cells -hierarchical *] {
-        if {[cell_slack $inst max] < 30.0} {
+        if {[cell_slack $inst max] < 50.0} {
             puts $file [get_full_name $inst]
             incr count
         }
