@@ -118,11 +118,10 @@ The findings and their coverage are listed in the table below.
      - In shift mode one in-phase 10 ns clock drives all three clock pins,
        timed together with no clock groups.
      - ``signoff run`` timing and crossings in the shift mode, and
-       ``scripts/scan_shift_sim.py`` through every chain. Run R10a (the full
-       ``signoff run`` on the dirty final database): crossings PASS in the
-       shift mode, shift-mode setup +2,047.7 ps at SS and hold -9.3 ps at
-       FF (the functional mode's misses, open); the scan shift run PASS
-       through all 8 chains.
+       ``scripts/scan_shift_sim.py`` through every chain. Run R11 (the full
+       ``signoff run`` on the final database, SIGNOFF PASS): crossings PASS
+       in the shift mode, shift-mode setup +2,048.1 ps at SS and hold
+       +2.0 ps at FF; the scan shift run PASS through all 8 chains.
    * - S1
      - The core raises its acknowledge at 0 ns, rst_n falls at 1 ns and
        clears the written register by 4 ns, and the port side, which sees the

@@ -11,3 +11,4 @@ r09,2026-12-25,38c1099,route,,,,,-24.7,0,2,,,detailed route to iteration 24 (2 M
 r09-lrp,2026-12-25,5371c34,place,118.4,0.0,82.2,722.4,,,,,,LRP revision placed in the frozen outline; 55.1% of free area; all floorplan checks pass
 r10a,2026-12-26,e4eca6d,final,-35.1,-138.3,,,-9.3,0,2,11400,78980,dirty pass: final database and GDS from the routed database without the ECO; full signoff run (SIGNOFF FAIL); slack in sign-off (SS setup / FF hold); DRC 0; IR 2.44%; power 134.5 mW (estimate)
 r10b,2026-12-26,9d7e0e8,eco,17.5,,,,5.0,,965,,,ECO on sign-off reference pin: slew 99 nets, setup -35.1 to +17.5 ps (estimates), 506 hold buffers; router stopped at 965 violations (plateau); no final database
+r11,2026-12-26,2d883a6,final,6.2,0.0,,,2.0,0,0,11405,79031,ECO by threshold-voltage swaps (319 before and 151 after the reroute) and 51 cells; reroute of 103 nets to 0 violations; full signoff run SIGNOFF PASS (setup SS / hold FF); DRC 0; IR 2.44%; power 134.5 mW (estimate)

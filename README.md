@@ -13,15 +13,16 @@ the outline, pins, macro places and power grid. This repository takes the base
 revision to GDS; the LRP revision is built and checked up to its fit in the
 frozen outline.
 
-![Placed base revision of the frozen RTL: six SRAM columns, logic in the west, centre and east channels and the mid-height channel](doc/images/dimapur_ctx_place.png)
+![Final layout of the base revision: twelve SRAMs in six columns, logic in the west, centre and east channels and the mid-height channel, routed on M2 to M7 under the M8 and M9 grid](doc/images/dimapur_ctx_final.png)
 
-The picture is the placed design of the frozen RTL (commit 1051fd7, the
-placement of run R07). The global-route congestion map of run R08 is in
-`doc/images/dimapur_ctx_congestion.png`, the detailed routes of run R09
-(before the ECO stage) in `doc/images/dimapur_ctx_route.png`, the final
-database of the dirty pass R10a (fill on the routed database, before the
-ECO) in `doc/images/dimapur_ctx_final_r10a.png`, and the placed LRP revision
-in the same outline in `doc/images/dimapur_ctx_lrp_place.png`.
+The picture is the final database of run R11 (flow of commit 2d883a6:
+the routed database of R09 after the ECO stage, with fill), written by
+`flow/finish.tcl`. The placed design of the frozen RTL (run R07) is in
+`doc/images/dimapur_ctx_place.png`, the global-route congestion map of run
+R08 in `doc/images/dimapur_ctx_congestion.png`, the detailed routes of run
+R09 (before the ECO stage) in `doc/images/dimapur_ctx_route.png`, and the
+placed LRP revision in the same outline in
+`doc/images/dimapur_ctx_lrp_place.png`.
 
 ## Targets and measured results
 
@@ -42,24 +43,25 @@ model and are estimates.
 | hold, shift mode, after the tree | >= 0 | xb_clk -7.8 ps at FF, 17 endpoints | R07 |
 | setup / hold after repair on global routes | >= 0 | +1.0 ps at SS / +3.1 ps at FF | R08 |
 | global-route overflow | 0 | 0 (4 extra iterations) | R08, repeated exactly in R09 |
-| detailed-route violations | 0 | 2 (M3 shorts against VDD) after iteration 24 | R09 (`make route`, commit 38c1099) |
-| setup, sign-off, routed database before the ECO | >= 0 | -35.1 ps at SS (6 port paths from lat_ready and sci_ready); shift mode +2,047.7 ps | R10a (`signoff run`, full) |
-| hold, sign-off, routed database before the ECO | >= 0 | -9.3 ps at FF (145 endpoints), both modes; +12.7 ps at SS | R10a |
-| slew, sign-off, before the ECO | 320 ps | 138 pins over at SS (worst 403.9 ps) | R10a |
-| clock-pin slew at TT / port-register skew | 60 ps / 62.5 ps (xb_clk) | 105.7 ps (5 pins) / 80.3 ps at SS (1 register) | R10a |
-| power on the workload (estimate) | -- | 134.5 mW, of it 94.0 mW the SRAMs' own | R10a |
-| static IR drop (estimate) | 3% per rail | 2.44% (17.1 mV) | R10a |
-| DRC | clean | 0 violations (114 of 570 windows) | R10a |
-| LVS | clean | the two router shorts only | R10a |
+| detailed-route violations | 0 | 0 after the ECO's reroute (iteration 8; R09 had left 2 M3 shorts against VDD) | R11 (`make eco`) |
+| setup, sign-off | >= 0 | +6.2 ps at SS in the functional mode (TT +128.2 ps, FF +191.0 ps); shift mode +2,048.1 ps at SS | R11 (`signoff run`, full) |
+| hold, sign-off | >= 0 | +2.0 ps at FF in both modes; +13.3 ps at SS, +9.5 ps at TT | R11 |
+| slew, sign-off | 320 ps | no pin over at SS, TT or FF (R10a: 138 at SS) | R11 |
+| clock-pin slew at TT / port-register skew | 60 ps / 62.5 ps (xb_clk), 50 ps (core_clk) | 45.9 ps (worst register clock pin, none over) / 52.1 ps at SS (xb_clk), 44.1 ps (core_clk) | R11 |
+| power on the workload (estimate) | -- | 134.5 mW, of it 94.0 mW the SRAMs' own | R11 |
+| static IR drop (estimate) | 3% per rail | 2.44% (17.1 mV) | R11 |
+| DRC | clean | 0 violations (the deck ran on 114 of the die's 570 windows; the SRAMs have no layout) | R11 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; not applicable: frozen, antenna (no kit rules), rebuilt, levels, faults, record (first figures written to `runs/signoff.csv`) | R11 (`signoff run signoff/dimapur_ctx.toml -j 10 --record`) |
+| LVS | clean | clean: the GDS's metal and vias traced to the cells' pins (the kit has no LVS deck, so no device was extracted; the SRAMs are black boxes taken as their LEF pins) | R11 |
 | utilization, free core area | 51% at freeze | 51.01% floorplan | R07 (floorplan log) |
 | utilization, placed | 50 to 60% (own check) | 52.5% | `make check-floorplan`, R07 placement |
 | utilization per channel, placed | at most 65% | west 39.1%, centre 59.0%, east 55.6%, mid-height 45.4% | `make check-floorplan`, R07 placement |
 | outline at freeze | about 1.5:1, long side east-west | die 299.052 x 182.520 um, 54,583.0 um2 (1.638) | floorplan log, commit 9457b3c; `make check-floorplan` |
 | LRP fill in the frozen outline | about 55% | 53.85% floorplan; 55.1% placed, channels at most 62.2% | `make lrp-fit`, commit 5d0b000; `make place check-floorplan` on the LRP build, commit 5371c34 (R09) |
 | LRP core_clk setup at SS, placed | -- | +118.4 ps, ideal clocks | LRP placement log, R09 |
-| SLVT share | at most 28% of cells | 17.2% (13,553 of 78,980 cells) | `make check-vt` script on the R10a final database |
-| scan shift, crossing-bus stages, final floorplan checks | pass | PASS (8 chains, 13,620 flops; 528 bits through 2 stages; both modes) | own scripts on the R10a final database |
-| crossings, structure, equivalence, RTL match, gate-level runs, SDC, exceptions | pass | PASS | R10a (`signoff run`, full) |
+| SLVT share | at most 28% of cells | 17.2% (13,587 of 79,031 cells) | `make check-vt` script on the R11 final database |
+| scan shift, crossing-bus stages, final floorplan checks | pass | PASS (8 chains, 13,620 flops; 528 bits through 2 stages; both modes) | own scripts on the R11 final database |
+| crossings, structure, equivalence, RTL match, gate-level runs, SDC, exceptions | pass | PASS | R11 (`signoff run`, full) |
 
 ## Build and test
 
@@ -74,7 +76,7 @@ files; each stage runs again only when its inputs' content changes.
 |---|---|
 | `make test` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through placement with the floorplan check, and `signoff run --early` |
 | `make synth floorplan place` | the flow stages up to placement |
-| `make cts route eco final` | clock tree with scan regrouping, routing, the ECO on the routed database (slew, setup and hold in the functional mode, hold in the shift mode, cells moved off supply shorts, one reroute of every changed net), fill, final database, GDS and timing views |
+| `make cts route eco final` | clock tree with scan regrouping, routing, the ECO on the routed database (threshold-voltage swaps for slew, setup and hold; registers moved off inner clock-tree nets; buffers for what swaps leave; cells moved off supply shorts; one reroute of every changed net; swaps again after it, last with the fast corner alone), fill, final database, GDS and timing views |
 | `make signoff` | every stage to GDS, the project's own checks and the full `signoff run` |
 | `make lrp-fit` | the LRP revision synthesized and floorplanned in the frozen outline |
 | `make test-lrp` | the LRP revision's design, bench, coverage and mutants |
@@ -100,7 +102,7 @@ Liberty.
 
 ## Status
 
-Nothing is signed off. The RTL is frozen (Specification, section 9): the
+The base revision is signed off: `signoff run` ended SIGNOFF PASS on the final database of run R11 (flow of commit 2d883a6). The RTL is frozen (Specification, section 9): the
 base at commit 1051fd7, with one later change for a sign-off report
 (commit 016b3c4, a keep attribute that leaves the netlist's logic and the
 floorplan unchanged), and the LRP revision at e34f8a1. The outline is frozen
@@ -110,61 +112,53 @@ Closed: the specification, the reference model, the RTL of both revisions,
 the testbench (11 runs in each revision), coverage and mutants of both, the
 constraints of both modes, the flow through placement with its CI check and
 `signoff --early`, the clock tree with scan chains regrouped by tree leaf,
-global routing without overflow, and the crossing entries of the sign-off
-configuration.
+global routing without overflow, the crossing entries of the sign-off
+configuration, and the base revision from the routed database to GDS
+(run R11).
 
-The first full pass to GDS ran (R10a): a final database, GDS and timing
-views from the routed database without the ECO, and the full `signoff run`
-in both modes at SS, TT and FF, which ended SIGNOFF FAIL. DRC found no
-violation, static IR drop is 2.44%, and equivalence, RTL match, structure,
-crossings, gate-level runs, SDC, exceptions and the project's own checks
-pass. What fails is open below.
+Run R11 took the routed database of R09 through the ECO stage, the final
+database, GDS and timing views, the project's own checks and the full
+`signoff run` in both modes at SS, TT and FF. The ECO works mostly by
+threshold-voltage swaps, which change no wire: 319 swaps on the routed
+database met setup (-35.1 to +5.6 ps at SS) and hold (-9.3 to +2.0 ps at
+FF) and left 36 of 138 pins over the slew limit; eight registers that hung
+on inner clock-tree nets moved to a leaf (four to a new leaf buffer beside
+them); 47 buffers took the rest; the reroute of 103 nets ended with no
+violation; and swap sessions on the rerouted database (the last with the
+fast corner alone, as sign-off times hold) met hold again. The full `signoff run` then ended SIGNOFF PASS in 45 minutes on ten jobs: setup +6.2 ps at SS, hold +2.0 ps at FF in both modes, no slew or capacitance miss, no router violation, DRC and LVS clean, clock-pin slew at most 45.9 ps at TT and xb_clk port-register skew 52.1 ps at SS; its figures are recorded in `runs/signoff.csv`. Power and IR drop rest on the SRAMs' typical-only model and are estimates.
 
-Open, each with its row in `signoff/pending`:
-
-- setup at SS: -35.1 ps on 6 port paths from `lat_ready` and `sci_ready`,
-  which still feed logic directly rather than a register at the pin (R10a);
-- hold at FF: -9.3 ps on 145 endpoints in both modes (R10a);
-- slew: 138 pins over 320 ps at SS, 25 at TT and 26 at FF (R10a);
-- the two M3 shorts against VDD left by detailed routing (R09), which LVS
-  also finds; both lie at row boundaries, which points to the grid's
-  via stacks at the rails (not confirmed in the layout);
-- clocks: one xb_clk port register hangs on a level-3 tree net and arrives
-  80.3 ps before the mean at SS (at most 62.5 ps), and five register clock
-  pins on a 128 um net of a repair buffer have 105.7 ps of slew at TT (at
-  most 60 ps). A clock ECO that gives such registers a leaf buffer is not
-  written yet;
-- the sign-off record (runs/signoff.csv), written by the first full run with
-  `--record` on a database without misses.
-
-The ECO stage (`make eco`) repairs slew, setup and hold in the functional
-mode and hold in the shift mode, on sign-off's reference pin for the port
-budgets, moves the cells at the two shorts, and detail-routes every changed
-net once. In run R10b its repairs matched sign-off's view (setup -35.1 ps
-to +17.5 ps on the port paths, 99 slew nets, 506 hold buffers, no shift
-miss left), but its detailed routing stood at 965 violations for four
-iterations and was stopped, so it gave no final database. The next step is
-to make these repairs on global routes in the routing stage, before
-detailed routing (runs record R10).
+`signoff/pending` is empty: nothing is open under a sign-off check.
 
 Also open, with no sign-off row:
 
+- a rebuild from a clean checkout (`make signoff`) has not been run on the
+  flow of R11. The first swap session of the cached build ran before the
+  slew guard of the hold passes was added to `flow/eco_swap.tcl`; a clean
+  rebuild runs the committed script there and may choose other hold swaps,
+  and its detailed routing and later swaps then differ too (runs record
+  R11);
 - the outline's aspect is 1.64, near the top of the 1.35 to 1.65 band of
   the project's check, because the mid-height channel is held at 12 um;
 - the LRP revision is placed in the frozen outline (R09, every
-  floorplan check passes) but has no clock tree or routes yet;
+  floorplan check passes) but has no clock tree, routes or ECO yet;
 - the ungated register tree and the gated subtrees are balanced coarsely
-  (221 ps of skew at SS), which costs about 7,500 hold buffers (R07).
+  (221 ps of skew at SS), which costs about 7,500 hold buffers (R07); the
+  ECO sped up eight clock cells of the gated clock
+  `u_latent_update/mean_clk[2]`, whose leaves take a slow edge from a
+  repair buffer placed 30 to 70 um from them (R11);
+- `lat_ready` and `sci_ready` still feed logic directly rather than a
+  register at the pin; their port paths meet setup at SS by threshold
+  swaps (R11), with little margin.
 
 Installed Verilator 5.046 builds immediate assertions by default, so the
 sign-off bench already checks the RTL assertions; `make check-assert` builds
 the bench with `--assert` explicitly.
 
-CI (`.ci/run`, which runs `make test`) last passed in 1,888 s; `.ci/run` on a
-clean clone of commit b21564d, with an empty HOME, passed in 1,588 s on this
-machine.
+CI (`.ci/run`, which runs `make test`) passed on a clean clone of commit
+7b013fb with HOME set to an empty folder, in 2,323 s on this machine while
+a sign-off run shared it (1,588 s on an idle machine for commit b21564d).
 
 The figures above come from the runs named in each row, on the RTL of
 commit 016b3c4 (the rtl check) or earlier commits named in the row, and the
-runs R07, R08, R09 (flow of commit 5371c34) and R10 (flow of commit
-e4eca6d for the dirty pass R10a).
+runs R07, R08, R09 (flow of commit 5371c34), R10 (flow of commit e4eca6d
+for the dirty pass R10a) and R11 (flow of commit 2d883a6).
