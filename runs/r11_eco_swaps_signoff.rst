@@ -10,17 +10,18 @@ twelve for detailed routing:
   the first swap session ran under ``make eco`` (flow of commit 7700256,
   before its commit); the repair and route sessions ran by hand with the
   recipe's commands (``build/run_eco_R11.sh``, not committed) after a change
-  to the clock move, on the cached swap output; the last two swap
-  sessions ran by hand with the recipe's commands of commit 24b2652. The
-  stage key was recomputed each time after the scripts changed, so
-  ``make`` takes the cached results as current.
+  to the clock move, on the cached swap output; the four swap sessions
+  after the reroute ran by hand with the recipe's commands of commit
+  2d883a6, on the cached reroute. The stage key was recomputed each time
+  after the scripts changed, so ``make`` takes the cached results as
+  current.
 - R11 final: ``make final`` (fill, final database, GDS, timing views),
   ``make -k check-scan check-xbus check-vt check-final``, and
-  ``signoff run signoff/dimapur_ctx.toml -j 8 --record``.
+  ``signoff run signoff/dimapur_ctx.toml -j 10 --record``.
 
 One difference from a clean rebuild stands: the first swap session ran
 before the slew guard of the hold passes was added to flow/eco_swap.tcl
-(commit 24b2652). A rebuild from a clean checkout runs the committed
+(commit 7b013fb). A rebuild from a clean checkout runs the committed
 script there too and may choose other hold swaps; it has not been run.
 
 Diagnosis
