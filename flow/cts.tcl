@@ -874,6 +874,17 @@ detailed_placement -max_displacement {2000 400}
 source [file dirname [info script]]/scan_reorder.tcl
 estimate_parasitics -placement
 
+# The port budgets count from the mean arrival of the finished tree, and
+# the constraints were first read when the tree builder had ended, ahead of
+# the root buffers, the balance, the port lead and the reg_clk chain. They
+# are read again here, before any report or repair, so that the reference
+# pins are chosen on the finished tree as sign-off chooses them; a second
+# reading replaces the first (2,322 input delays either way). In R13a the
+# reference pin still stood 20.9 ps ahead of the register mean at FF, since
+# one pin serves every corner.
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
 report_clock_latency -scenes slow > $report_dir/4_cts_latency_slow.rpt
 report_clock_latency -scenes fast > $report_dir/4_cts_latency_fast.rpt
 report_clock_skew -setup -scenes slow > $report_dir/4_cts_skew.rpt

@@ -8,26 +8,37 @@
 # left free for the cells that the centre channel cannot hold and for the
 # repeaters of the wires that run east-west at mid height. The crossing bus
 # and the mean queue stay out of the regions, since held in the gaps they
-# drew some 1,300 wires into the 21 um band.
+# drew some 1,300 wires into the 21 um band. The hyperprior serializer
+# stands in the gap of column A, beside the read pins of the hyperprior
+# buffer: in the gap of column B its 512 read wires crossed the west channel
+# at mid height, and a two-iteration global route of the base revision gave
+# 10,326 overflows there against 3,852 with it in column A (R13).
 set gap_groups {
-    A {{^u_hyper_load/write_data}}
-    B {{^u_operand_fetch/g_hyper_serial} {^u_weight_load/(write_data|data_in)} {^u_weight_fetch/bank_wdata}}
+    A {{^u_hyper_load/write_data} {^u_operand_fetch/g_hyper_serial}}
+    B {{^u_weight_load/(write_data|data_in)} {^u_weight_fetch/bank_wdata}}
     C {{^u_weight_fetch/g_bank_word\\\[[01]\\\]}}
     D {{^u_weight_fetch/g_bank_word\\\[[23]\\\]}}
     E {{^u_latent_update/g_lat} {^u_lrp/fill_word}}
     F {{^u_latent_update/latent_word} {^u_lrp/corrected_word}}
 }
 
-# Each column's south macro, and the part of its gap, west to east, that
-# the region takes
+# Each column's south macro, the side of its gap that faces its pins, and
+# the largest share of the gap's width that the region may take
 set gap_columns {
-    A u_hyper_buf0   {0.67 1.0}
-    B u_weight_bank4 {0.0  1.0}
-    C u_weight_bank0 {0.5  1.0}
-    D u_weight_bank2 {0.0  0.5}
-    E u_slice_plane0 {0.0  1.0}
-    F u_slice_plane2 {0.0  0.5}
+    A u_hyper_buf0   east 1.0
+    B u_weight_bank4 west 1.0
+    C u_weight_bank0 east 0.5
+    D u_weight_bank2 west 0.5
+    E u_slice_plane0 east 1.0
+    F u_slice_plane2 west 0.5
 }
+
+# Fill of each region's rows by its registers. Global placement counts the
+# whole of each region as taken for every other cell, so a region wider than
+# its registers need raised the LRP revision's top-level utilization from
+# 60.8% to 63.0% (R12h), above the target density, and the placer then
+# raised the target to 0.63 and filled the centre channel to it (R13).
+set gap_fill 0.80
 
 set block       [ord::get_db_block]
 set gap_members {}
@@ -46,30 +57,41 @@ foreach inst [$block getInsts] {
     }
 }
 
-foreach {column south span} $gap_columns {
+foreach {column south side share} $gap_columns {
     set south_box [[$block findInst $south/u_ram] getBBox]
     set north_box [[$block findInst [string map {0 1 2 3 4 5} $south]/u_ram] getBBox]
     set halo      [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
     set site      [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
-    lassign $span west_share east_share
-    set width     [expr {[$south_box xMax] - [$south_box xMin]}]
-    set west      [expr {[$south_box xMin] + $site * round($west_share * $width / $site)}]
-    set east      [expr {[$south_box xMin] + $site * round($east_share * $width / $site)}]
+    set bottom    [expr {[$south_box yMax] + $halo}]
+    set top       [expr {[$north_box yMin] - $halo}]
+    set members   [expr {[dict exists $gap_members $column] ? [dict get $gap_members $column] : {}}]
+
+    # Width from the registers' area at the fill above, within the share
+    set area 0
+    foreach inst $members {
+        set master [$inst getMaster]
+        incr area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    set gap_width [expr {[$south_box xMax] - [$south_box xMin]}]
+    set width     [expr {min($share * $gap_width, $area / ($gap_fill * ($top - $bottom)))}]
+    set width     [expr {$site * int(ceil($width / $site))}]
+    if {$side eq "west"} {
+        set west [$south_box xMin]
+        set east [expr {$west + $width}]
+    } else {
+        set east [$south_box xMax]
+        set west [expr {$east - $width}]
+    }
 
     set region [odb::dbRegion_create $block gap_$column]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $west [expr {[$south_box yMax] + $halo}] \
-        $east [expr {[$north_box yMin] - $halo}]
+    odb::dbBox_create $region $west $bottom $east $top
     set group [odb::dbGroup_create $region gap_$column]
-
-    set count 0
-    if {[dict exists $gap_members $column]} {
-        foreach inst [dict get $gap_members $column] {
-            $group addInst $inst
-            incr count
-        }
+    foreach inst $members {
+        $group addInst $inst
     }
-    puts [format "Gap region %s: %d registers" $column $count]
+    puts [format "Gap region %s: %d registers, %.1f um2, %.2f um wide on the %s side" $column \
+        [llength $members] [expr {$area / pow([$block getDbUnitsPerMicron], 2)}] [expr {$width / double([$block getDbUnitsPerMicron])}] $side]
 }
 
 # The regions hold the registers through global placement only. Repair and
