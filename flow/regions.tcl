@@ -38,7 +38,7 @@ set gap_columns {
 # its registers need raised the LRP revision's top-level utilization from
 # 60.8% to 63.0% (R12h), above the target density, and the placer then
 # raised the target to 0.63 and filled the centre channel to it (R13).
-set gap_fill 0.80
+set gap_fill 0.70
 
 set block       [ord::get_db_block]
 set gap_members {}
