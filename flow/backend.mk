@@ -5,7 +5,7 @@
 
 # Included by the top Makefile, after its stage keys and placement.
 
-.PHONY: cts route eco final gds
+.PHONY: cts groute route eco final gds
 
 KLAYOUT      ?= klayout
 PYTHON       ?= python3
@@ -69,17 +69,40 @@ check-clock: $(BUILD_DIR)/6_final.odb
 # Global and detailed routing
 # ------------------------------------------------------------------------------
 
-ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl $(SDC_FUNC)
+# Global routing with its repair, and detailed routing, each a stage of its
+# own, so that detailed routing starts again from the saved global routes.
+GROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/route_common.tcl $(SDC_FUNC)
+ROUTE_INPUTS  := $(BUILD_DIR)/5_route_global.odb $(FLOW_SCRIPTS) flow/droute.tcl flow/route_common.tcl $(SDC_FUNC)
 
-$(KEY_DIR)/route.key: $(BUILD_DIR)/4_cts.odb FORCE
+$(KEY_DIR)/groute.key: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stage_key,$(GROUTE_INPUTS))
+
+$(BUILD_DIR)/5_route_global.odb: $(KEY_DIR)/groute.key
+	@mkdir -p $(LOG_DIR)
+	rm -f $@
+	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route_global.log
+	@test -s $@
+
+# Detailed routing in two passes, each a stage (flow/droute.tcl)
+$(KEY_DIR)/droute.key: $(BUILD_DIR)/5_route_global.odb FORCE
 	$(call stage_key,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/5_route_first.odb: $(KEY_DIR)/droute.key
+	@mkdir -p $(LOG_DIR)
+	rm -f $@
+	DROUTE_PASS=first $(TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOG_DIR)/5_route_first.log
+	@test -s $@
+
+$(KEY_DIR)/route.key: $(BUILD_DIR)/5_route_first.odb FORCE
+	$(call stage_key,$(BUILD_DIR)/5_route_first.odb $(FLOW_SCRIPTS) flow/droute.tcl flow/route_common.tcl $(SDC_FUNC))
 
 $(BUILD_DIR)/5_route.odb: $(KEY_DIR)/route.key
 	@mkdir -p $(LOG_DIR)
 	rm -f $@
-	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+	DROUTE_PASS=second $(TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 	@test -s $@
 
+groute: $(BUILD_DIR)/5_route_global.odb
 route: $(BUILD_DIR)/5_route.odb
 
 # ------------------------------------------------------------------------------

@@ -1,94 +1,11 @@
 # ==============================================================================
 # route.tcl
-# Global and detailed routing
+# Global routing and repair on global routes; detailed routing in
+# flow/droute.tcl
 # ==============================================================================
 
-source [file dirname [info script]]/setup.tcl
-
-# ------------------------------------------------------------------------------
-# Slow and fast corners
-# ------------------------------------------------------------------------------
-
-proc library_names {} {
-    set names {}
-    set iterator [sta::liberty_library_iterator]
-    while {[$iterator has_next]} {
-        lappend names [[$iterator next] name]
-    }
-    $iterator finish
-    return $names
-}
-
-set slow_libraries [library_names]
-foreach vt {LVT RVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_FF_nldm_*]] 0]
-    }
-}
-set fast_libraries [lmap name [library_names] {
-    if {$name in $slow_libraries} continue
-    set name
-}]
-lappend fast_libraries $sram_master
-
-read_db $build_dir/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-
-define_scene slow -mode default -liberty $slow_libraries
-define_scene fast -mode default -liberty $fast_libraries
-
-set_parasitics
-set_dont_use $dont_use_cells
-
-set block      [ord::get_db_block]
-set report_dir $build_dir/reports
-file mkdir $report_dir
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-
-proc report_slack_table {stage} {
-    set groups [lmap clock [all_clocks] {get_name $clock}]
-    lappend groups {path delay}
-    puts "Slack after $stage (ps)"
-    puts [format "  %-6s %-12s %9s %11s %6s %9s %11s %6s" \
-        corner group "setup WNS" "setup TNS" fail "hold WNS" "hold TNS" fail]
-    foreach scene {slow fast} {
-        foreach group $groups {
-            set row [list $scene $group]
-            foreach delay {max min} {
-                set worst [find_timing_paths -path_delay $delay -scenes $scene -path_group [list $group] \
-                               -group_path_count 1]
-                set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
-                set tns 0.0
-                set count 0
-                foreach path [find_timing_paths -path_delay $delay -scenes $scene -path_group [list $group] \
-                                  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-                    set tns [expr {$tns + [get_property $path slack]}]
-                    incr count
-                }
-                lappend row $wns $tns $count
-            }
-            puts [format "  %-6s %-12s %9.1f %11.1f %6d %9.1f %11.1f %6d" {*}$row]
-        }
-    }
-}
-
-proc report_stage {stage} {
-    global report_dir
-    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
-        -format full_clock_expanded > $report_dir/${stage}_setup_slow.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
-        -format full_clock_expanded > $report_dir/${stage}_hold_fast.rpt
-    report_checks -path_delay min -scenes slow -group_path_count 5 \
-        -format full_clock_expanded > $report_dir/${stage}_hold_slow.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.rpt
-    report_clock_skew -setup -scenes slow > $report_dir/${stage}_skew.rpt
-    report_clock_skew -hold -scenes fast >> $report_dir/${stage}_skew.rpt
-    report_slack_table $stage
-}
+set route_input $::env(BUILD_DIR)/4_cts.odb
+source [file dirname [info script]]/route_common.tcl
 
 # ------------------------------------------------------------------------------
 # Global routing
@@ -212,33 +129,9 @@ report_stage 5_route_repaired
 check_antennas -report_file $report_dir/5_route_antenna.rpt
 
 # ------------------------------------------------------------------------------
-# Detailed routing
+# Repaired global routes
 # ------------------------------------------------------------------------------
 
-# The repaired global routes are kept, so that detailed routing can be rerun
-# alone.
+# The repaired global routes are the stage's database, so that detailed
+# routing (flow/droute.tcl) is a stage of its own and runs again alone.
 write_db $build_dir/5_route_global.odb
-
-# Detailed routing is most of the run, and memory allows more threads here.
-# In R08 two M3 shorts were left from iteration 16, and the next 27
-# iterations changed nothing, so the router stops at iteration 24 and what
-# remains is fixed on the routed database.
-set_thread_count 12
-
-detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1 -droute_end_iter 24
-set violations [drt::detailed_route_num_drvs]
-puts "Detailed route violations: $violations"
-
-check_antennas -report_file $report_dir/5_route_antenna.rpt
-
-write_db $build_dir/5_route.odb
-
-# ------------------------------------------------------------------------------
-# Timing on extracted parasitics
-# ------------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage 5_route
-
-save_image -width 800 $build_dir/5_route.png
