@@ -523,38 +523,42 @@ proc insert_delay {inst pin_name count} {
 # little between corners, and the specification's limit is 60 ps at TT.
 set slew_limit   50.0
 set slew_reach   20.0
-set slow_pins    {}
-foreach pin [dict values $sta_pin_of] {
-    if {[get_property $pin slew_max] > $slew_limit} {
-        dict lappend slow_pins [[sta::sta_to_db_pin $pin] getNet] $pin
-    }
-}
-set slew_buffers 0
-dict for {net pins} $slow_pins {
-    while {[llength $pins]} {
-        lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x0 y0
-        set group {}
-        set rest  {}
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            if {(abs($x - $x0) + abs($y - $y0)) / double($dbu) <= $slew_reach} {
-                lappend group $pin
-            } else {
-                lappend rest $pin
-            }
+proc repair_leaf_slew {pins} {
+    global slew_limit slew_reach clock_buffer dbu
+    set slow_pins {}
+    foreach pin $pins {
+        if {[get_property $pin slew_max] > $slew_limit} {
+            dict lappend slow_pins [[sta::sta_to_db_pin $pin] getNet] $pin
         }
-        set pins $rest
-        set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $group \
-                        -buffer_name clock_leaf -net_name clock_leaf_net]
-        set buffer [sta::sta_to_db_inst $buffer]
-        $buffer setLocation $x0 $y0
-        $buffer setPlacementStatus PLACED
-        incr slew_buffers
     }
+    set slew_buffers 0
+    dict for {net pins} $slow_pins {
+        while {[llength $pins]} {
+            lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x0 y0
+            set group {}
+            set rest  {}
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                if {(abs($x - $x0) + abs($y - $y0)) / double($dbu) <= $slew_reach} {
+                    lappend group $pin
+                } else {
+                    lappend rest $pin
+                }
+            }
+            set pins $rest
+            set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $group \
+                            -buffer_name clock_leaf -net_name clock_leaf_net]
+            set buffer [sta::sta_to_db_inst $buffer]
+            $buffer setLocation $x0 $y0
+            $buffer setPlacementStatus PLACED
+            incr slew_buffers
+        }
+    }
+    detailed_placement -max_displacement {2000 400}
+    estimate_parasitics -placement
+    return $slew_buffers
 }
-detailed_placement -max_displacement {2000 400}
-estimate_parasitics -placement
-puts "Leaf buffers for clock pin slew: $slew_buffers"
+puts "Leaf buffers for clock pin slew: [repair_leaf_slew [dict values $sta_pin_of]]"
 
 # Registers whose data input an input port reaches through buffers and
 # inverters only. Their input delay counts from the mean arrival without the
@@ -867,6 +871,21 @@ foreach pass {1 2} {
 }
 puts [format "reg_clk delay chain: %d buffers, mean arrival %.1f ps against %.1f ps on core_clk" \
     $chain_length [mean_arrival reg_clk] [mean_arrival core_clk]]
+
+# The balance can leave a clock gate far out on a leaf net: in R13c the LRP
+# revision's west weight gate stood 72 um from its leaf buffer, with 122 ps
+# of slew at TT. Every clock pin of a register, a clock gate or an SRAM is
+# held to the leaf limit once more, now that the tree is final.
+set sink_pins [dict values $sta_pin_of]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        lappend sink_pins [get_pins [$inst getName]/CLK]
+    } elseif {$master eq $sram_master} {
+        lappend sink_pins [get_pins [$inst getName]/clk]
+    }
+}
+puts "Leaf buffers for clock pin slew, final tree: [repair_leaf_slew $sink_pins]"
 
 # Some subtree roots land in full rows, beyond the default reach.
 detailed_placement -max_displacement {2000 400}
