@@ -558,7 +558,25 @@ proc repair_leaf_slew {pins} {
     estimate_parasitics -placement
     return $slew_buffers
 }
-puts "Leaf buffers for clock pin slew: [repair_leaf_slew [dict values $sta_pin_of]]"
+# Clock gates and SRAMs are sinks of the tree too: in R13c the LRP
+# revision's west weight gate stood on a leaf net 72 um from its buffer,
+# with 122 ps of slew at TT. Mended after the balance instead, such a gate's
+# subtree came 53.6 ps early (R13d, base), so the pins are held to the limit
+# here, before the balance.
+proc clock_sink_pins {} {
+    global sta_pin_of sram_master
+    set pins [dict values $sta_pin_of]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        } elseif {$master eq $sram_master} {
+            lappend pins [get_pins [$inst getName]/clk]
+        }
+    }
+    return $pins
+}
+puts "Leaf buffers for clock pin slew: [repair_leaf_slew [clock_sink_pins]]"
 
 # Registers whose data input an input port reaches through buffers and
 # inverters only. Their input delay counts from the mean arrival without the
@@ -872,20 +890,9 @@ foreach pass {1 2} {
 puts [format "reg_clk delay chain: %d buffers, mean arrival %.1f ps against %.1f ps on core_clk" \
     $chain_length [mean_arrival reg_clk] [mean_arrival core_clk]]
 
-# The balance can leave a clock gate far out on a leaf net: in R13c the LRP
-# revision's west weight gate stood 72 um from its leaf buffer, with 122 ps
-# of slew at TT. Every clock pin of a register, a clock gate or an SRAM is
-# held to the leaf limit once more, now that the tree is final.
-set sink_pins [dict values $sta_pin_of]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-        lappend sink_pins [get_pins [$inst getName]/CLK]
-    } elseif {$master eq $sram_master} {
-        lappend sink_pins [get_pins [$inst getName]/clk]
-    }
-}
-puts "Leaf buffers for clock pin slew, final tree: [repair_leaf_slew $sink_pins]"
+# Once more on the final tree, for any pin that the balance left over the
+# limit
+puts "Leaf buffers for clock pin slew, final tree: [repair_leaf_slew [clock_sink_pins]]"
 
 # Some subtree roots land in full rows, beyond the default reach.
 detailed_placement -max_displacement {2000 400}
