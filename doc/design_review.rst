@@ -198,14 +198,18 @@ has not been made yet.
        the 51% rule of the base netlist of commit c6719af. The 21 um
        mid-height gap holds register groups in placement regions on the
        side of each gap that faces its column's pins (flow/regions.tcl),
-       released after global placement. Channel widths west 11.988, centre
-       53.298, east 17.580 um. Pins are frozen in one file for both
-       revisions. Band narrowed to 1.45 to 1.55.
+       each sized to its registers at 70% fill and released after global
+       placement; the hyperprior serializer stands beside column A's read
+       pins. Channel widths west 11.988, centre 53.298, east 17.580 um.
+       Pins are frozen in one file for both revisions. Band narrowed to
+       1.45 to 1.55.
      - ``make check-band`` (tests/floorplan/test_band.sh) fails the check on
        a 1.60:1 die; the floorplan check on each placed database (runs
-       record R12: the centre channel is at or over 65% in every trial, an
-       open miss) and on each final database; the ``die_area_um2`` goal in
-       both sign-off runs (open until the final databases exist).
+       record R13: every channel and the gap under 65% in both revisions,
+       base at most 59.2%, LRP at most 63.3%) and on each final database
+       (open until the final databases exist: the tree and repair add cells
+       after placement); the ``die_area_um2`` goal in both sign-off runs
+       (open until the final databases exist).
    * - P2
      - 221 ps of core_clk skew at SS between the ungated register tree and
        the gated subtrees cost 5,908 + 1,630 hold buffers.
@@ -213,7 +217,10 @@ has not been made yet.
      - Ungated tree rebuilt with short leaf nets, gated subtrees delayed at
        their gate inputs to match (plan, section 10).
      - The project clock report (scripts/clock_report.tcl) of each
-       revision's tree stage.
+       revision's tree stage (runs record R13, R13e): core_clk register skew
+       at SS 81.9 ps (base) and 97.5 ps (LRP), against the aim of 80 ps;
+       hold buffers 4,056 (base) and 4,608 (LRP), against the aim of
+       1,500, most of them on input-port paths. Both aims are open.
    * - P3
      - ``lat_ready`` and ``sci_ready`` fed the sequencer through logic, and
        their port paths met setup at SS only after threshold swaps.
@@ -251,8 +258,9 @@ has not been made yet.
      - Clock report on the R11 placement (runs record R12): SRAM advance
        28.5 to 44.1 ps at SS against 40 +- 12; hold buffers by cause,
        func register 934, scan 1,075, SRAM 720, port 2,678, shift 132. In
-       the new outline (R12h, base) the advance spreads -4.5 to 51.0 ps,
-       outside the tolerance.
+       the new outline (R13e) the advance spreads 21.3 to 43.6 ps (base,
+       outside the tolerance) and 29.1 to 45.6 ps (LRP, within it); SRAM
+       input hold buffers 357 (base) and 381 (LRP), both modes.
    * - P7
      - At 51% and 1.5:1 the die is about 54,586 um2, so two new 448-bit
        output entries would take it past 55,000 um2.

@@ -20,3 +20,10 @@ r12e,2026-12-26,b158af4,place,-161.7,-632.7,114.2,756.0,,,,10417,,proportional c
 r12g,2026-12-26,003c040,place,-777.2,-47276.1,-218.7,699.3,,,,10980,,RTL c6719af; whole gaps of C and D held with the hidden words: centre 69.1% base / 69.3% LRP; LRP -294.2 ps
 r12h,2026-12-26,46d5dda,place,11.7,0.0,66.8,702.5,,,,10483,,RTL c6719af; base centre 65.0% and every floorplan check passes; LRP core_clk -254.1 ps (18 endpoints) and centre 67.5% (floorplan check FAIL)
 r12h-cts,2026-12-26,cb73af6,cts,-47.1,-131.2,,,2.9,,,,80601,base make cts on the R12h placement: register skew 70.4 ps at SS; 3711+658 hold buffers; SRAM advance -4.5 to 51.0 ps; LRP -37.3 ps and 5535+168 hold buffers
+r13a,2026-12-26,eab37b5,place,-69.0,-594.0,3.3,564.2,,,,,,regions sized to their registers at 80% fill; base centre 54.5% gap 60.8% (from 65.0/45.2); LRP placement lost (rebuilt from the base netlist by a check run without the define)
+r13a-cts,2026-12-26,eab37b5,cts,-42.2,-230.7,46.7,2032.9,3.7,,,,,base tree; 4575+769 hold buffers; register skew 69.6 ps SS; two-iteration global-route probe (M2 0.50 M3 0.40) 13351 overflows at the west channel's mouth
+r13b,2026-12-26,eab37b5,place,-10.1,-21.9,48.7,539.5,,,,,,hyperprior serializer in the gap of column A (probe 3852 overflows against 10326); base channels 47.1/54.8/52.2/60.3; LRP gap 65.7% (FAIL) at 80% fill and 63.3% at 70% (LRP at 70%: -157.3 ps placed)
+r13b-cts,2026-12-26,eab37b5,cts,-20.2,-49.1,45.0,2020.0,3.3,,,,,base tree; 3870+410 hold buffers; register skew 58.1 ps SS; clock-pin slew 62.2 ps TT (over 60)
+r13c,2026-12-26,d8ed72c,place,-139.7,-1142.7,51.6,588.3,,,,,,regions at 70% fill; base channels 50.9/54.8/51.5/59.2; LRP clock tree (flow of eab37b5): -19.5 ps after repair and a clock gate at 122.1 ps clock-pin slew at TT
+r13d-cts,2026-12-26,18efd6c,cts,-4.2,-8.3,105.1,2061.9,3.9,,,,,base tree with the slew pass after the balance: register skew 100.5 ps SS (a gated subtree 53.6 ps early); 3927+248 hold buffers
+r13e-cts,2026-12-26,58cf7c6,cts,2.8,0.0,105.1,2058.9,1.1,,,,,base tree with gates and SRAMs in the slew pass before the balance: register skew 81.9 ps SS; clock-pin slew 46.2 ps TT; 3816+240 hold buffers; LRP -36.0 ps (6) skew 97.5 ps 4288+320 hold buffers

@@ -16,24 +16,27 @@ The design is not signed off in its present form. Run R11 signed off the
 base revision (SIGNOFF PASS) in the earlier 1.638:1 outline; the outline has
 since been reopened for the 1.5:1 aspect, and the ready inputs and the
 latents output stage have changed in the RTL. In the new outline both
-revisions are placed and have a clock tree (run R12h); routing and sign-off
-of the new outline have not been run.
+revisions are placed, with every channel and the mid-height gap under the
+65% limit, and have a clock tree (run R13e); global routing has been run
+(R13e, figures below), and detailed routing, the ECO stage and sign-off of
+the new outline have not.
 
 ![Placed base revision in the 1.5:1 outline: twelve SRAMs in six columns, logic in the west, centre and east channels and in the mid-height gap](doc/images/dimapur_ctx_place.png)
 
-The picture is the placed base revision of run R12g (flow of commit
-46d5dda). The placed LRP revision is in
-`doc/images/dimapur_ctx_lrp_place.png`, and the global-route congestion map
-that led to the present gap regions (R12c, LRP) in
-`doc/images/r12c_lrp_congestion.png`. The final layout of run R11, in the
-earlier outline, is in `doc/images/dimapur_ctx_final.png`.
+The picture is the placed base revision of run R13c (flow of commit
+d8ed72c). The placed LRP revision is in
+`doc/images/dimapur_ctx_lrp_place.png` (R13b, the same flow). The final
+layout of run R11, in the earlier outline, is in
+`doc/images/dimapur_ctx_final.png`.
 
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`, and
 `runs/runs.csv` lists them. Figures of the SRAMs rest on their typical-only
 model and are estimates. The first table gives the present design, the RTL
-of commit c6719af in the outline of commit 46d5dda.
+of commit c6719af in the outline of commit 46d5dda, with the flow of the
+commits named in each run (R13: d8ed72c for placement, 58cf7c6 for the
+clock tree and global routing).
 
 | Target | Limit | Base | LRP | Run |
 |---|---|---|---|---|
@@ -44,16 +47,19 @@ of commit c6719af in the outline of commit 46d5dda.
 | die area (`die_area_um2` goal) | at most 55,000 um2 | 54,390.0 um2 | same outline | floorplan log, commit 46d5dda |
 | outline | 1.45:1 to 1.55:1 (own check), long side east-west | die 284.526 x 191.160 um (1.488), core 282.366 x 189.000 um on 700 rows | same | floorplan log; `make check-floorplan` |
 | starting utilization | 51% rule (base) | 51.02% | 53.97% | floorplan logs, R12g |
-| utilization, placed | 50 to 60% (own check) | 52.8% | 55.9% | `make check-floorplan`, R12g |
-| utilization per channel, placed | at most 65% | west 36.0%, centre 65.0%, east 47.6%, mid-height gap 45.2% | west 34.0%, centre **67.5% (miss)**, east 52.4%, mid-height gap 51.5% | `make check-floorplan`, R12g |
-| core_clk setup at SS, placed, ideal clocks | within 5% of the period | +11.7 ps | **-254.1 ps** (18 endpoints; plane read select in u_operand_fetch) | placement logs, R12g |
+| utilization, placed | 50 to 60% (own check) | 52.7% | 55.5% | `make check-floorplan`, R13c (base), R13b (LRP) |
+| utilization per channel, placed | at most 65% | west 50.9%, centre 54.8%, east 51.5%, mid-height gap 59.2% | west 55.2%, centre 56.7%, east 55.0%, mid-height gap 63.3% | `make check-floorplan`, R13c (base), R13b (LRP) |
+| core_clk setup at SS, placed, ideal clocks | none before the tree's repair | -139.7 ps (22 endpoints, MAC lane products) | -157.3 ps (13 endpoints, MAC lane products) | placement logs, R13c, R13b |
 | ready inputs | registers only, one gate | `lat_ready`, `sci_ready`: 2 endpoints, 1 gate each | same | synthesized netlists of commits b0a79b2 and c6719af |
-| core_clk register skew at SS, after the tree | under 80 ps (aim) | 70.4 ps | 54.4 ps | clock report, R12h `make cts` |
-| hold buffers after the tree, func + shift | under 1,500 (aim) | **4,369** | **5,703** | R12h `make cts` |
-| core_clk setup at SS after the tree's repair | >= 0 | **-47.1 ps** (7 endpoints) | **-37.3 ps** (6 endpoints) | R12h `make cts` |
+| core_clk register skew at SS, after the tree | under 80 ps (aim) | **81.9 ps** | **97.5 ps** | clock report, R13e |
+| clock-pin slew at TT, after the tree | at most 60 ps | 46.2 ps | 44.6 ps | clock report, R13e |
+| SRAM clock advance at SS | 40 +- 12 ps (aim) | **21.3 to 43.6 ps** | 29.1 to 45.6 ps | clock report, R13e |
+| hold buffers after the tree, func + shift | under 1,500 (aim) | **3,816 + 240 = 4,056** | **4,288 + 320 = 4,608** | R13e tree stage |
+| core_clk setup at SS after the tree's repair | >= 0 | +2.8 ps | **-36.0 ps** (6 endpoints) | R13e tree stage |
+| global route | no overflow | **not converged**: stopped after 38 overflow iterations (about 92 min) | **not converged**: stopped after 17 iterations (about 47 min) | R13e `make groute` |
 | shared outline | identical | floorplans of both revisions compare equal (outline, rows, pins, macros, straps) | | `scripts/check_shared_outline.py`, R12g floorplans |
 
-Not yet measured in the new outline: routing, the ECO stage, every sign-off check after placement, power, IR
+Not yet measured in the new outline: detailed routing, the ECO stage, every sign-off check after placement, power, IR
 drop, DRC, LVS, the SLVT share and the scan, crossing-bus and final
 floorplan checks. Run R11 measured them in the earlier outline, on the
 RTL before the ready-input change: SIGNOFF PASS with setup +6.2 ps at SS
@@ -76,7 +82,7 @@ files; each stage runs again only when its inputs' content changes.
 | `make -k -j5 test` | the test command of CI, which `.ci/run` runs as separate parts side by side: model tests, `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through global placement with the floorplan check in each mode, and `signoff run --early` |
 | `make synth floorplan place` | the flow stages up to placement, base revision |
 | `make lrp-place` | the same stages for the LRP revision, in `build/dimapur_ctx_lrp` |
-| `make cts route eco final` | clock tree with scan regrouping and the clock report, routing, the ECO on the routed database, fill, final database, GDS and the hand-off views |
+| `make cts groute route eco final` | clock tree with scan regrouping and the clock report; global routing with its repair (`5_route_global.odb`); detailed routing in two saved passes (`5_route_first.odb`, `5_route.odb`); the ECO on the routed database; fill, final database, GDS and the hand-off views |
 | `make views` | LEF abstract, Liberty at SS, TT and FF (one corner a session), mode SDCs, netlist, SPEF and GDS in `build/<revision>/views` |
 | `make signoff` | both revisions, one after the other: every stage to GDS and views, the project's own checks and the full `signoff run`; then the shared-outline check |
 | `make bench` | the testbench on the RTL of both revisions, with the symbol-store checker at the plane pins |
@@ -123,40 +129,52 @@ Closed since run R11:
 - the interface and specification documents rewritten as datasheets;
 - the cell limit stated as locked (P5).
 
+- the channel fill of both revisions at placement (R13): the gap regions
+  are sized to their registers, so the placer keeps its 0.60 target, and
+  every channel and the gap stay under 65% (base at most 59.2%, LRP at
+  most 63.3%);
+- the clock-pin slew of the tree at TT (46.2 ps base, 44.6 ps LRP, limit
+  60 ps; a clock gate had 122.1 ps in R13c).
+
 Open:
 
-- the clock tree of the plan's section 10 (P2, P6), with its clock report:
-  in the new outline (R12h, `make cts`) the base revision's core_clk
-  register skew is 70.4 ps at SS, within the 80 ps aim, but the SRAM clock
-  advance spreads from -4.5 to 51.0 ps against 40 +- 12, the hold buffers
-  are 4,369 (base) and 5,703 (LRP) against 1,500, most on input-port and
-  SRAM-input paths, and setup after the tree's repair misses at SS by
-  47.1 ps (base) and 37.3 ps (LRP) (runs record R12);
-- the clock tree, routing, ECO, final database and sign-off of both
+- global routing in the new outline does not converge: in R13e the base
+  revision's global route ran 38 overflow iterations (about 92 minutes)
+  and the LRP revision's 17 without reaching zero, and were stopped; the
+  two-iteration probes put the overflow in the mid-height band, where the
+  gap regions hold the bank, serializer and latent registers (runs record
+  R13);
+- detailed routing, the ECO stage, the final databases and sign-off of both
   revisions in the new outline, from a clean checkout by `make signoff`
-  (P4); `signoff/pending` is empty because no sign-off run has been made on
-  the present design, not because it passes;
-- the centre channel fills to about 65% in every placement trial, whatever
-  its width, and the LRP revision misses the 65% limit there (67.5%, R12h)
-  and misses placed timing on one plane-read path (-254.1 ps); the runs
-  record R12 gives the trials and their figures;
-- global routing in the new outline has been judged only after two
-  overflow iterations (R12d, base: 6,304 overflows, most on M2 and M6); a
-  full global route of R12a ran 13 iterations without converging;
+  (P4); detailed routing took 3.9 hours in R09, so the routing stage is
+  now split into global routing and two detailed-routing passes that each
+  save their database; `signoff/pending` is empty because no sign-off run
+  has been made on the present design, not because it passes;
+- the clock tree's aims (P2, P6): core_clk register skew at SS 81.9 ps
+  (base) and 97.5 ps (LRP) against 80 ps, the base revision's SRAM clock
+  advance 21.3 to 43.6 ps against 40 +- 12 ps, and 4,056 (base) and 4,608
+  (LRP) hold buffers against 1,500, about 2,100 of them on input-port
+  paths, whose input delay counts from the mean arrival without the
+  shared clock path's credit; the LRP revision misses setup by 36.0 ps
+  after the tree's repair (6 endpoints);
+- the floorplan check on the final databases: the tree and its repair add
+  cells after placement (4 to 10 points per channel in R11), and the LRP
+  revision's gap starts at 63.3% of the 65% limit;
 - the symbol-store checker runs in `make bench` and `make signoff`, not in
   the sign-off bench, since that bench may not reach inside the design;
-- CI takes about 22 minutes, over the 20-minute aim: its flow chain
-  (synthesis, global placement with its timing passes, `--early`) is the
-  critical path, and no placement setting tried shortened it without worse
-  placed timing;
+
+- CI time: on a clean clone of commit 58cf7c6 with HOME set to an empty
+  folder `.ci/run` passed in 1,429 s, with a global route and a routing
+  probe beside it, over the 20-minute aim; its flow part (synthesis and
+  global placement with its timing passes, then `--early`) is the
+  critical path.
 
 CI (`.ci/run`) runs the parts of `make test` side by side, each with its
 own log: the flow through global placement with the floorplan check in each
 mode and `signoff run --early`, the function tests of each revision, the
-four-state run and the model tests. It passed on a clean clone of commit
-46d5dda with HOME set to an empty folder, in 1,322 s, while two placements
-shared the machine.
+four-state run and the model tests.
 
-The figures above come from the runs named in each row: R12g and R12h
-(flow of commits 003c040 and 46d5dda), the sign-off runs of the RTL of
-commit c6719af, and R11 (flow of commit 2d883a6) where the text says so.
+The figures above come from the runs named in each row: R12g for the
+outline (flow of commit 003c040), R13b to R13e (flow of commits eab37b5 to
+58cf7c6), the sign-off runs of the RTL of commit c6719af, and R11 (flow of
+commit 2d883a6) where the text says so.
