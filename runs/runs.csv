@@ -27,3 +27,4 @@ r13b-cts,2026-12-26,eab37b5,cts,-20.2,-49.1,45.0,2020.0,3.3,,,,,base tree; 3870+
 r13c,2026-12-26,d8ed72c,place,-139.7,-1142.7,51.6,588.3,,,,,,regions at 70% fill; base channels 50.9/54.8/51.5/59.2; LRP clock tree (flow of eab37b5): -19.5 ps after repair and a clock gate at 122.1 ps clock-pin slew at TT
 r13d-cts,2026-12-26,18efd6c,cts,-4.2,-8.3,105.1,2061.9,3.9,,,,,base tree with the slew pass after the balance: register skew 100.5 ps SS (a gated subtree 53.6 ps early); 3927+248 hold buffers
 r13e-cts,2026-12-26,58cf7c6,cts,2.8,0.0,105.1,2058.9,1.1,,,,,base tree with gates and SRAMs in the slew pass before the balance: register skew 81.9 ps SS; clock-pin slew 46.2 ps TT; 3816+240 hold buffers; LRP -36.0 ps (6) skew 97.5 ps 4288+320 hold buffers
+r13e-groute,2026-12-27,58cf7c6,groute,,,,,,,,,,global route of both trees stopped unconverged: base after 38 overflow iterations (about 92 min) and LRP after 17 (about 47 min); overflow not printed between iterations
