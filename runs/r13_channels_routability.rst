@@ -196,6 +196,33 @@ mostly on M2 and M6 in the mid-height band). A probe of the R13e base tree
 with 15 iterations and congestion allowed, started to map the overflow that
 remains, was stopped with the run before it wrote its report.
 
+Shorter probes of the same R13e base tree show why the router loops. After
+its first overflow iterations it disables the non-default rule (double
+spacing) of one clock net at a time, each followed by another round of
+iterations (``[WARNING GRT-0273] Disabled NDR (to reduce congestion) for
+net: clknet_0_clk``, then ``clknet_1_1_0_clk`` and so on; 22 nets in the
+first seven minutes of a two-iteration probe). The tree builder left 588 of
+the 2,508 clock nets with such a rule (257 rules, one per tree it built).
+With the rules taken off every net before routing, a two-iteration probe
+of the same database ended at:
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage    Max H / Max V / Total Overflow
+   M2        515989   243606   47.21%     6 / 1 / 1117
+   M3        734170   365079   49.73%     1 / 3 / 28
+   M4        619113   277740   44.86%     5 / 0 / 385
+   M5        931826   292696   31.41%     1 / 3 / 28
+   M6       1310285   532743   40.66%     6 / 0 / 533
+   M7       1298499   235134   18.11%     1 / 2 / 13
+   Total    5409882  1946998   35.99%    20 / 9 / 2104
+
+2,023 of the 2,104 overflows are horizontal, in the mid-height band. With
+the rules kept, the same probe had not ended its first round when it was
+stopped. Whether the rules should go from the leaf-level nets, or the tree
+be built without them, is not yet decided: neither has been run through
+the flow.
+
 The mid-height band is where the regions hold the bank read registers
 (514 in each of the gaps of C and D, 11.7 um wide), the hyperprior
 serializer (gap of A) and the latent words (gaps of E and F): their buses
@@ -216,11 +243,13 @@ key (a removed ``synth.key.new``); the base tree of R13b was built again.
 Still open
 ==========
 
-- Global routing of the new outline does not converge (R13e). The next
-  step is to sample the overflow at a few iteration counts with congestion
-  allowed, and to map where it remains, before any change; the candidates
-  are the density of the gap regions (70% fill), the bank read registers'
-  place in the gap, and the layer adjustments in the band.
+- Global routing of the new outline does not converge (R13e). The router
+  spends its rounds taking the tree's non-default rules off one clock net
+  at a time (588 nets carry one); without them a two-iteration probe ends
+  at 2,104 overflows, nearly all horizontal in the mid-height band. The
+  next steps: the tree's rules limited to its trunk or dropped, then the
+  band's overflow (the gap regions' density, the bank read registers'
+  place, the band's layer adjustments), judged at global route.
 - Detailed routing, the ECO stage, the final databases, the project checks
   on them and sign-off of both revisions. The routing stage is split into
   global routing (5_route_global.odb) and two detailed-routing passes

@@ -140,10 +140,13 @@ Open:
 
 - global routing in the new outline does not converge: in R13e the base
   revision's global route ran 38 overflow iterations (about 92 minutes)
-  and the LRP revision's 17 without reaching zero, and were stopped; the
-  two-iteration probes put the overflow in the mid-height band, where the
-  gap regions hold the bank, serializer and latent registers (runs record
-  R13);
+  and the LRP revision's 17 without reaching zero, and were stopped. The
+  router was taking the clock tree's non-default rules (double spacing, on
+  588 clock nets) off one net at a time, each with a new round of
+  iterations; with the rules off, a two-iteration probe of the base tree
+  ends at 2,104 overflows, nearly all horizontal in the mid-height band,
+  where the gap regions hold the bank, serializer and latent registers
+  (runs record R13);
 - detailed routing, the ECO stage, the final databases and sign-off of both
   revisions in the new outline, from a clean checkout by `make signoff`
   (P4); detailed routing took 3.9 hours in R09, so the routing stage is
