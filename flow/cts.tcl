@@ -207,6 +207,18 @@ proc hold_clock_cells {status} {
 # Hold keeps a margin for the flat timing of a parent.
 set hold_margin 5
 
+# The platform bars the xp cells, and with them its delay cells, so each
+# hold buffer was a BUFx2 of about 13 ps at FF. Hold repair alone may use
+# the delay cells: on the base tree of R13e they took the functional pass
+# from 3,816 buffers to 2,360.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+proc repair_hold {} {
+    global hold_cells hold_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+    set_dont_use $hold_cells
+}
+
 # scan_en is held at 0 in the functional mode, so its buffer tree to every
 # scan flop is built here, where it is timed.
 if {$shift_pass} {
@@ -215,7 +227,7 @@ if {$shift_pass} {
     hold_clock_cells FIRM
     repair_design
     set before [instance_names]
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+    repair_hold
     record_hold_buffers shift $before
     detailed_placement -max_displacement {2000 400}
     check_placement -verbose
@@ -927,7 +939,7 @@ hold_clock_cells FIRM
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+repair_hold
 record_hold_buffers func $before
 
 detailed_placement -max_displacement {2000 400}

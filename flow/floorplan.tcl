@@ -214,9 +214,14 @@ set channel_min 12.0
 # pins and grid. Rows, and sites of the core and of the west and centre
 # channels; the east channel takes the rest. The channel widths follow the
 # LRP revision's cells by channel, the tighter of the two.
-set frozen_rows          700
-set frozen_sites         5229
-set frozen_channel_sites {west 222 centre 987}
+# On 700 rows the 21.0 um gap held 66.4% (base) and 70.0% (LRP) of its row
+# area once the tree and its hold buffers were in, and 2,023 of the 2,104
+# overflows of a short global route lay in it. Eight rows more (45 M4
+# tracks, so the north pins stay on the grid) make it 23.16 um, and one site
+# less of the centre channel keeps the die under 55,000 um2.
+set frozen_rows          708
+set frozen_sites         5228
+set frozen_channel_sites {west 222 centre 986}
 
 # The first pass measures the taps of a provisional outline, and the second
 # sizes the outline with them.

@@ -13,6 +13,22 @@ source [file dirname [info script]]/route_common.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The tree builder gives its nets a double-spacing rule (588 of 2,508 clock
+# nets in R13e). Where a ruled net crosses a full routing cell, the router
+# takes the rule off that one net (GRT-0273) and starts a new round of
+# overflow iterations, one net at a time: in R13e neither revision's global
+# route had converged after 47 and 92 minutes. Without the rules, two
+# iterations took 82 s. The rules are taken off before routing; sign-off's
+# parasitics come from the routed wires either way.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "Clock-tree non-default rules taken off: $ndr_nets nets"
+
 # Capacity kept back on each layer. On an early placement all overflow lay
 # at the north end of the east channel, between the SRAM pins of columns E
 # and F and the symbol pins, mostly on M4 and M6. After five iterations these
@@ -116,7 +132,12 @@ report_stage 5_route_global
 
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
+
+# Hold repair may use the delay cells, as on the tree (flow/cts.tcl).
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+set_dont_use $hold_cells
 
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
