@@ -23,10 +23,10 @@ M5, each interface on the edge that the data flow gives it. Signal routing
 inside the block uses M1 to M7, and M8 and M9 carry the power mesh. The
 supply pins are the M9 straps.
 
-The outline is to be resized to an aspect of 1.45 to 1.55 with a die of at
-most 55,000 um2. The tables of this section are therefore generated from a
-final database by ``make doc-outline RUN=name``, and are written again for
-each new outline.
+The outline has an aspect of 1.47 and a die of 54,994.1 um2, under the
+limit of 55,000 um2. The tables of this section are generated from a
+database by ``make doc-outline RUN=name``, and are written again whenever
+the outline or the pins change.
 
 .. include:: integration_outline.inc
 

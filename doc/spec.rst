@@ -445,10 +445,11 @@ enable on ``scan_en``. The scan ports are declared in the RTL, with
 
 The outline is a rectangle of about 1.5:1, long side east-west, sized at RTL
 freeze so that the synthesized cells with scan and taps fill 51% of the core
-area outside the macros. The LRP revision fills about 55% of the same
-outline. The twelve macros of 33.25 x 84 um take 33,516 um2. About 6,500 um2
-of cells at 51% need about 12,750 um2, so the core is about 46,270 um2, or
-about 264 x 176 um at 1.5:1. The frozen outline is given in section 9.
+area outside the macros. The LRP revision fills about 52% of the same
+outline. The twelve macros of 33.25 x 84 um take 33,516 um2. The base
+revision's cells with scan and taps take about 10,120 um2, which at 51% need
+about 19,850 um2, so the core is about 53,370 um2, or about 283 x 189 um at
+1.5:1. The frozen outline is given in section 9.
 
 7.2 Macro columns and channels
 ------------------------------
@@ -465,15 +466,15 @@ below.
 Place                  Contents                                                  Width
 =====================  ========================================================  ===========
 column A, faces east   ``u_hyper_buf0`` (south), ``u_hyper_buf1`` (north)        33.25 um
-west channel           west port registers, hyperprior and weight load,          about 18 um
+west channel           west port registers, hyperprior and weight load,          11.988 um
                        crossing stage 1, bank 4 and 5 read registers
 column B, faces west   ``u_weight_bank4``, ``u_weight_bank5``                    33.25 um
 column C, faces east   ``u_weight_bank0``, ``u_weight_bank1``                    33.25 um
-centre channel         MAC array, weight mux, requantization, sequencer,         about 28 um
+centre channel         MAC array, weight mux, requantization, sequencer,         53.244 um
                        registers, bridge
 column D, faces west   ``u_weight_bank2``, ``u_weight_bank3``                    33.25 um
 column E, faces east   ``u_slice_plane0``, ``u_slice_plane1``                    33.25 um
-east channel           plane access, neighbor gather, plane serializer, latent   about 18 um
+east channel           plane access, neighbor gather, plane serializer, latent   17.580 um
                        update, LRP, east port registers, crossing stage 2
 column F, faces west   ``u_slice_plane2``, ``u_slice_plane3``                    33.25 um
 =====================  ========================================================  ===========
@@ -524,22 +525,26 @@ commit. Commit 016b3c4 (a keep attribute on each SRAM macro, for the sign-off
 rtl check) is the only one so far, and it leaves the netlist's logic and the
 floorplan unchanged.
 
-The frozen outline is what the 51% rule of section 7.1 gives for the base
-revision at the freeze. It is fixed in the floorplan script and given in the
+The outline was frozen at RTL freeze from the 51% rule of section 7.1, and
+reopened once for the aspect of about 1.5:1. At 1.5:1 the rule gives a core
+of 282.366 x 189.000 um on 700 rows, whose mid-height channel of 21.0 um
+held 66% (base) and 70% (LRP) of its row area once the clock tree and its
+hold buffers were in. Eight rows more widen that channel to 23.16 um, and
+one site less of the centre channel keeps the die under its limit of
+55,000 um2. The outline is fixed in the floorplan script and given in the
 following table.
 
 =============================  ==================================================
 Figure                         Value
 =============================  ==================================================
-die                            299.052 x 182.520 um, 54,583.0 um2 (aspect 1.64)
-core                           296.892 x 180.360 um, 668 rows of 0.27 um
-core area outside the macros   20,031.4 um2
-west, centre, east channel     11.988, 56.160 and 29.244 um wide
-mid-height channel             12.360 um
-base fill at the floorplan     51.01% (cells with scan and taps)
-LRP fill in the same outline   53.85%
+die                            284.472 x 193.320 um, 54,994.1 um2 (aspect 1.47)
+core                           282.312 x 191.160 um, 708 rows of 0.27 um
+core area outside the macros   20,450.8 um2
+west, centre, east channel     11.988, 53.244 and 17.580 um wide
+mid-height channel             23.160 um
+base fill at the floorplan     49.53% (cells with scan and taps)
+LRP fill in the same outline   52.39%
 =============================  ==================================================
 
-The outline is longer than 1.5:1 because the mid-height channel is held at
-12 um at most. A wider one stays half empty over the macros while the
-channels fill up, so the area goes to the channels instead.
+The base fill is below the 51% of the rule because the mid-height channel
+was widened after the rule had set the outline.
