@@ -36,6 +36,33 @@ elapsed "global placement"
 
 release_gap_regions
 
+# An input that feeds one register loses its buffer once the cells are
+# spread. The buffers of the west pins gathered at the nearest rows, the
+# west end of the mid-height gap, where 1,270 of the 2,436 overflows of a
+# short global route lay (R14). Unbuffered, each such input runs on M6 over
+# its macro to its register. Removed before global placement, the buffers'
+# absence stalled the placer's first timing-driven repair for over 20
+# minutes; repair on the spread cells takes seconds.
+set single_load_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0} {
+        lappend single_load_buffers [$buffer getName]
+    }
+}
+if {[llength $single_load_buffers]} {
+    remove_buffers {*}$single_load_buffers
+}
+puts "Input buffers removed: [llength $single_load_buffers]"
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
