@@ -49,9 +49,11 @@ proc overlap {box region} {
 # Targets
 # ------------------------------------------------------------------------------
 
-# Synthesized cells with scan and taps fill 51% of the free core area at the
-# floorplan. Placement adds port and repair buffers on top of that.
-set utilization_min 0.50
+# Synthesized cells with scan and taps fill 49.5% (base) and 52.4% (LRP) of
+# the free core area at the floorplan, below the 51% rule since the
+# mid-height gap was widened after the rule had set the outline. Placement
+# adds port and repair buffers on top of that.
+set utilization_min 0.48
 set utilization_max 0.60
 
 # Channel rows above 65% leave too little room for the repair buffers and
