@@ -12,9 +12,13 @@
 # stands in the gap of column A, beside the read pins of the hyperprior
 # buffer: in the gap of column B its 512 read wires crossed the west channel
 # at mid height, and a two-iteration global route of the base revision gave
-# 10,326 overflows there against 3,852 with it in column A (R13).
+# 10,326 overflows there against 3,852 with it in column A (R13). The
+# hyperprior write registers are left free: held in the same gap they filled
+# its west end, where 683 of the 1,350 overflows of a two-iteration route
+# of the placed base revision lay, against none and 804 in all without them
+# (R14).
 set gap_groups {
-    A {{^u_hyper_load/write_data} {^u_operand_fetch/g_hyper_serial}}
+    A {{^u_operand_fetch/g_hyper_serial}}
     B {{^u_weight_load/(write_data|data_in)} {^u_weight_fetch/bank_wdata}}
     C {{^u_weight_fetch/g_bank_word\\\[[01]\\\]}}
     D {{^u_weight_fetch/g_bank_word\\\[[23]\\\]}}
