@@ -193,23 +193,26 @@ has not been made yet.
        "about 1.5:1", and the floorplan check's band of 1.35 to 1.65 was wide
        enough to pass it.
      - medium
-     - Outline reopened for the aspect alone: core 282.366 x 189.000 um on
-       700 rows, die 284.526 x 191.160 um (54,390.0 um2, aspect 1.488) at
-       the 51% rule of the base netlist of commit c6719af. The 21 um
-       mid-height gap holds register groups in placement regions on the
-       side of each gap that faces its column's pins (flow/regions.tcl),
-       each sized to its registers at 70% fill and released after global
-       placement; the hyperprior serializer stands beside column A's read
-       pins. Channel widths west 11.988, centre 53.298, east 17.580 um.
-       Pins are frozen in one file for both revisions. Band narrowed to
-       1.45 to 1.55.
+     - Outline reopened for the aspect: at the 51% rule of the base
+       netlist of commit c6719af the core was 282.366 x 189.000 um on 700
+       rows with a 21 um mid-height gap, which held 66.4% (base) and 70.0%
+       (LRP) once the tree was in (runs record R14). Eight rows more give
+       core 282.312 x 191.160 um, die 284.472 x 193.320 um (54,994.1 um2,
+       aspect 1.47) and a 23.16 um gap; the base starts at 49.53%. The gap
+       holds register groups in placement regions on the side of each gap
+       that faces its column's pins (flow/regions.tcl), each sized to its
+       registers at 70% fill and released after global placement; the
+       hyperprior serializer stands beside column A's read pins. Channel
+       widths west 11.988, centre 53.244, east 17.580 um. Pins are frozen
+       in one file for both revisions. Band narrowed to 1.45 to 1.55.
      - ``make check-band`` (tests/floorplan/test_band.sh) fails the check on
        a 1.60:1 die; the floorplan check on each placed database (runs
-       record R13: every channel and the gap under 65% in both revisions,
-       base at most 59.2%, LRP at most 63.3%) and on each final database
-       (open until the final databases exist: the tree and repair add cells
-       after placement); the ``die_area_um2`` goal in both sign-off runs
-       (open until the final databases exist).
+       record R14: every channel and the gap under 65% in both revisions,
+       base at most 56.0%, LRP at most 61.3%, R14e) and on each tree
+       database (R14e, run by hand: base gap 62.0%, LRP gap 67.6%, over the
+       limit);
+       on each final database (open); the ``die_area_um2`` goal in both
+       sign-off runs (open until the final databases exist).
    * - P2
      - 221 ps of core_clk skew at SS between the ungated register tree and
        the gated subtrees cost 5,908 + 1,630 hold buffers.
@@ -217,10 +220,11 @@ has not been made yet.
      - Ungated tree rebuilt with short leaf nets, gated subtrees delayed at
        their gate inputs to match (plan, section 10).
      - The project clock report (scripts/clock_report.tcl) of each
-       revision's tree stage (runs record R13, R13e): core_clk register skew
-       at SS 81.9 ps (base) and 97.5 ps (LRP), against the aim of 80 ps;
-       hold buffers 4,056 (base) and 4,608 (LRP), against the aim of
-       1,500, most of them on input-port paths. Both aims are open.
+       revision's tree stage (runs record R14, R14e): core_clk register skew
+       at SS 65.4 ps (base) and 84.8 ps (LRP), against the aim of 80 ps;
+       hold buffers 2,500 (base) and 2,448 (LRP), against the aim of
+       1,500, with hold repair now free to use delay cells (4,056 and 4,608
+       in R13e). The LRP skew and both hold-buffer counts are open.
    * - P3
      - ``lat_ready`` and ``sci_ready`` fed the sequencer through logic, and
        their port paths met setup at SS only after threshold swaps.
@@ -258,9 +262,9 @@ has not been made yet.
      - Clock report on the R11 placement (runs record R12): SRAM advance
        28.5 to 44.1 ps at SS against 40 +- 12; hold buffers by cause,
        func register 934, scan 1,075, SRAM 720, port 2,678, shift 132. In
-       the new outline (R13e) the advance spreads 21.3 to 43.6 ps (base,
-       outside the tolerance) and 29.1 to 45.6 ps (LRP, within it); SRAM
-       input hold buffers 357 (base) and 381 (LRP), both modes.
+       the 708-row outline (R14e) the advance spreads 31.8 to 44.7 ps
+       (base) and 29.3 to 43.5 ps (LRP), both within the tolerance; SRAM
+       input hold buffers 138 (base) and 128 (LRP), both modes.
    * - P7
      - At 51% and 1.5:1 the die is about 54,586 um2, so two new 448-bit
        output entries would take it past 55,000 um2.
@@ -268,7 +272,8 @@ has not been made yet.
      - The latents stage is the output register with the queue head as its
        second entry; no entry was added on either port. The outline was
        sized from the changed netlist.
-     - Floorplan log (rule and frozen outline equal, 51.02%); the
+     - Floorplan log (54,994.1 um2; the rule's outline was widened for the
+       mid-height gap, so the base starts at 49.53%); the
        ``die_area_um2`` goal in both sign-off runs (open).
    * - P8
      - A two-entry stage either loads its output registers under the ready

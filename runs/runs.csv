@@ -28,3 +28,12 @@ r13c,2026-12-26,d8ed72c,place,-139.7,-1142.7,51.6,588.3,,,,,,regions at 70% fill
 r13d-cts,2026-12-26,18efd6c,cts,-4.2,-8.3,105.1,2061.9,3.9,,,,,base tree with the slew pass after the balance: register skew 100.5 ps SS (a gated subtree 53.6 ps early); 3927+248 hold buffers
 r13e-cts,2026-12-26,58cf7c6,cts,2.8,0.0,105.1,2058.9,1.1,,,,,base tree with gates and SRAMs in the slew pass before the balance: register skew 81.9 ps SS; clock-pin slew 46.2 ps TT; 3816+240 hold buffers; LRP -36.0 ps (6) skew 97.5 ps 4288+320 hold buffers
 r13e-groute,2026-12-27,58cf7c6,groute,,,,,,,,,,global route of both trees stopped unconverged: base after 38 overflow iterations (about 92 min) and LRP after 17 (about 47 min); overflow not printed between iterations
+r14-probe,2026-12-27,f156069,groute,,,,,,140,,,,global-route probe of the R13e base tree with the tree's non-default rules off: 2104 overflows after 2 iterations and 782 after 12 and 140 after 30 (congestion allowed)
+r14a-cts,2026-12-27,82b4ba8,cts,-8.4,-17.8,12.0,1965.3,3.3,2436,,,,708-row outline with a 23.16 um gap; delay cells for hold: base 2124+125 hold buffers (R13e 3816+240); gap 57.6% placed and 63.7% after the tree; 2-iteration probe 2436 overflows (1270 at the gap's west end); LRP -39.9 ps gap 61.5% placed
+r14b-place,2026-12-27,82b4ba8,place,,,,,,,,,,input-port buffers removed before global placement: the first timing-driven repair stalled for over 20 min and both revisions were stopped (R14c the same)
+r14d-cts,2026-12-27,5bad3d7,cts,-8.3,-17.5,12.0,2011.9,3.3,2343,,,,single-load input buffers removed after global placement: base gap 56.9% placed and 63.3% after the tree; 2247+295 hold buffers; skew 88.6 ps SS; 2-iteration probe 2343 overflows (1105 at the gap's west end)
+r14d-cts-lrp,2026-12-27,5bad3d7,cts,-39.9,-84.4,33.6,1979.7,2.0,,,,,LRP: gap 60.7% placed and 66.6% after the tree (over 65%); 2484+118 hold buffers; skew 105.0 ps SS; lat_ready to the latents gate copies -23.7 ps
+r14d-groute,2026-12-27,5bad3d7,groute,,,,,,2123,,,,global route of both R14d trees stopped after about 73 min (base in iteration 33 and LRP in 21); a 20-iteration probe of the base tree ended at 2123 overflows with 1932 at the gap's west end
+r14e-cts,2026-12-27,26f73f8,cts,-7.2,-14.4,163.8,2005.3,1.3,1151,,,,hyperprior write registers out of the gap of A: base gap 56.0% placed and 62.0% after the tree; skew 65.4 ps SS; SRAM advance 31.8-44.7 ps; 2322+178 hold buffers; 2-iteration probe of the tree 1151 overflows
+r14e-cts-lrp,2026-12-27,26f73f8,cts,-17.9,-35.9,79.0,1981.6,-0.8,3946,,,,LRP: 2-iteration probe 3946 overflows mostly in the east half of the gap; gap 61.3% placed and 67.6% after the tree (over 65%); skew 84.8 ps SS; port registers 48.7 ps from the mean; 2266+182 hold buffers
+r14e-groute,2026-12-27,26f73f8,groute,-284.1,-3081.3,-154.1,2011.0,-109.1,0,,,,base global route converged after 19 overflow iterations (29.9 min) with 0 overflows; timing on global-route parasitics before repair (hold at FF on 1278 endpoints); repair not finished in the session; LRP not converged after 17 iterations

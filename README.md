@@ -15,17 +15,17 @@ the same flow, one after the other, by `make signoff`.
 The design is not signed off in its present form. Run R11 signed off the
 base revision (SIGNOFF PASS) in the earlier 1.638:1 outline; the outline has
 since been reopened for the 1.5:1 aspect, and the ready inputs and the
-latents output stage have changed in the RTL. In the new outline both
-revisions are placed, with every channel and the mid-height gap under the
-65% limit, and have a clock tree (run R13e); global routing has been run
-(R13e, figures below), and detailed routing, the ECO stage and sign-off of
-the new outline have not.
+latents output stage have changed in the RTL. In the present outline
+(1.47:1, with a 23.16 um mid-height gap, run R14) both revisions are placed
+with every channel and the gap under the 65% limit and have a clock tree;
+global routing has been run (R14e, figures below), and detailed routing,
+the ECO stage and sign-off of the new outline have not.
 
 ![Placed base revision in the 1.5:1 outline: twelve SRAMs in six columns, logic in the west, centre and east channels and in the mid-height gap](doc/images/dimapur_ctx_place.png)
 
-The picture is the placed base revision of run R13c (flow of commit
-d8ed72c). The placed LRP revision is in
-`doc/images/dimapur_ctx_lrp_place.png` (R13b, the same flow). The final
+The picture is the placed base revision of run R14e (flow of commit
+26f73f8). The placed LRP revision is in
+`doc/images/dimapur_ctx_lrp_place.png` (R14e, the same flow). The final
 layout of run R11, in the earlier outline, is in
 `doc/images/dimapur_ctx_final.png`.
 
@@ -34,8 +34,8 @@ layout of run R11, in the earlier outline, is in
 Each figure names the run that gave it. Runs are recorded in `runs/`, and
 `runs/runs.csv` lists them. Figures of the SRAMs rest on their typical-only
 model and are estimates. The first table gives the present design, the RTL
-of commit c6719af in the outline of commit 46d5dda, with the flow of the
-commits named in each run (R13: d8ed72c for placement, 58cf7c6 for the
+of commit c6719af in the outline of commit 82b4ba8, with the flow of the
+commits named in each run (R14e: 26f73f8 for placement, 82b4ba8 for the
 clock tree and global routing).
 
 | Target | Limit | Base | LRP | Run |
@@ -44,20 +44,22 @@ clock tree and global routing).
 | coverage, lines and branches | 90% | 99.83% / 99.80% | 99.84% / 99.82% | `signoff --only coverage`, RTL of c6719af |
 | mutants, all and control | 26 of 30, 14 of 20 | 29/30, 19/20 | 29/30, 19/20 | `signoff --only mutants`, RTL of c6719af |
 | cells at synthesis | locked `cells` 94,000; the size check allows 1.5 times it (141,000). The specification's corrected plan is 66,000. | 65,441 | 69,623 | synthesis of commit c6719af (floorplan log) |
-| die area (`die_area_um2` goal) | at most 55,000 um2 | 54,390.0 um2 | same outline | floorplan log, commit 46d5dda |
-| outline | 1.45:1 to 1.55:1 (own check), long side east-west | die 284.526 x 191.160 um (1.488), core 282.366 x 189.000 um on 700 rows | same | floorplan log; `make check-floorplan` |
-| starting utilization | 51% rule (base) | 51.02% | 53.97% | floorplan logs, R12g |
-| utilization, placed | 50 to 60% (own check) | 52.7% | 55.5% | `make check-floorplan`, R13c (base), R13b (LRP) |
-| utilization per channel, placed | at most 65% | west 50.9%, centre 54.8%, east 51.5%, mid-height gap 59.2% | west 55.2%, centre 56.7%, east 55.0%, mid-height gap 63.3% | `make check-floorplan`, R13c (base), R13b (LRP) |
-| core_clk setup at SS, placed, ideal clocks | none before the tree's repair | -139.7 ps (22 endpoints, MAC lane products) | -157.3 ps (13 endpoints, MAC lane products) | placement logs, R13c, R13b |
+| die area (`die_area_um2` goal) | at most 55,000 um2 | 54,994.1 um2 | same outline | floorplan log, commit 82b4ba8 |
+| outline | 1.45:1 to 1.55:1 (own check), long side east-west | die 284.472 x 193.320 um (1.472), core 282.312 x 191.160 um on 708 rows, mid-height gap 23.16 um | same | floorplan log; `make check-floorplan` |
+| starting utilization | 51% rule (base); the gap was widened after the rule | 49.53% | 52.39% | floorplan logs, R14 |
+| utilization, placed | 48 to 60% (own check) | 50.7% | 53.4% | floorplan check, R14e |
+| utilization per channel, placed | at most 65% | west 47.2%, centre 52.9%, east 50.7%, mid-height gap 56.0% | west 48.9%, centre 55.2%, east 51.9%, mid-height gap 61.3% | floorplan check, R14e |
+| utilization per channel, after the tree | at most 65% at final | west 53.4%, centre 57.2%, east 56.5%, gap 62.0% | west 56.1%, centre 59.6%, east 58.1%, **gap 67.6%** | floorplan check run by hand on `4_cts.odb`, R14e |
+| core_clk setup at SS, placed, ideal clocks | none before the tree's repair | -90.3 ps (19 endpoints, MAC lane products) | -308.7 ps (7 endpoints, MAC lane products) | placement logs, R14e |
 | ready inputs | registers only, one gate | `lat_ready`, `sci_ready`: 2 endpoints, 1 gate each | same | synthesized netlists of commits b0a79b2 and c6719af |
-| core_clk register skew at SS, after the tree | under 80 ps (aim) | **81.9 ps** | **97.5 ps** | clock report, R13e |
-| clock-pin slew at TT, after the tree | at most 60 ps | 46.2 ps | 44.6 ps | clock report, R13e |
-| SRAM clock advance at SS | 40 +- 12 ps (aim) | **21.3 to 43.6 ps** | 29.1 to 45.6 ps | clock report, R13e |
-| hold buffers after the tree, func + shift | under 1,500 (aim) | **3,816 + 240 = 4,056** | **4,288 + 320 = 4,608** | R13e tree stage |
-| core_clk setup at SS after the tree's repair | >= 0 | +2.8 ps | **-36.0 ps** (6 endpoints) | R13e tree stage |
-| global route | no overflow | **not converged**: stopped after 38 overflow iterations (about 92 min) | **not converged**: stopped after 17 iterations (about 47 min) | R13e `make groute` |
-| shared outline | identical | floorplans of both revisions compare equal (outline, rows, pins, macros, straps) | | `scripts/check_shared_outline.py`, R12g floorplans |
+| core_clk register skew at SS, after the tree | under 80 ps (aim) | 65.4 ps | **84.8 ps** | clock report, R14e |
+| clock-pin slew at TT, after the tree | at most 60 ps | 45.3 ps | 40.9 ps | clock report, R14e |
+| SRAM clock advance at SS | 40 +- 12 ps (aim) | 31.8 to 44.7 ps | 29.3 to 43.5 ps | clock report, R14e |
+| hold buffers after the tree, func + shift | under 1,500 (aim) | **2,322 + 178 = 2,500** | **2,266 + 182 = 2,448** | clock report, R14e |
+| core_clk setup at SS after the tree's repair | >= 0 | **-7.2 ps** (2 endpoints, `lat_ready` to the latents gate copies) | **-17.9 ps** (4 endpoints, `lat_ready` and a MAC lane product) | R14e tree stage |
+| core_clk hold at FF after the tree's repair | >= 0 | +1.3 ps | **-0.8 ps** (1 endpoint) | R14e tree stage |
+| global route | no overflow | 0 overflows after 19 overflow iterations (29.9 min); on global-route parasitics before repair, setup -284.1 ps at SS and hold -109.1 ps at FF (1,278 endpoints); the repair was still running when the session ended | **not converged**: in its 17th overflow iteration when the session ended (3,946 overflows in a two-iteration probe) | R14e `make groute` (congestion map `doc/images/dimapur_ctx_congestion.png`) |
+| shared outline | identical | floorplans of both revisions compare equal (outline, 1,960 rows, 2,189 pins, 12 macros, 14,044 straps) | | `scripts/check_shared_outline.py` on the R14d floorplans |
 
 Not yet measured in the new outline: detailed routing, the ECO stage, every sign-off check after placement, power, IR
 drop, DRC, LVS, the SLVT share and the scan, crossing-bus and final
@@ -113,9 +115,9 @@ Liberty.
 
 Closed since run R11:
 
-- the outline, reopened for the aspect alone (review row P1): 1.488:1 at the
-  51% rule of the changed base netlist, die 54,390.0 um2, with the
-  floorplan check's band at 1.45 to 1.55;
+- the outline, reopened for the aspect (review row P1): 1.47:1 with a
+  23.16 um mid-height gap, die 54,994.1 um2, with the floorplan check's
+  band at 1.45 to 1.55;
 - the pins of both revisions frozen in one generated file, so that both
   floorplans compare equal;
 - the change "ready inputs reach registers only" (P3, P8): each ready input
@@ -127,57 +129,54 @@ Closed since run R11:
 - the hand-off views and the shared-outline check, written and tried on the
   R11 database;
 - the interface and specification documents rewritten as datasheets;
-- the cell limit stated as locked (P5).
-
-- the channel fill of both revisions at placement (R13): the gap regions
-  are sized to their registers, so the placer keeps its 0.60 target, and
-  every channel and the gap stay under 65% (base at most 59.2%, LRP at
-  most 63.3%);
-- the clock-pin slew of the tree at TT (46.2 ps base, 44.6 ps LRP, limit
-  60 ps; a clock gate had 122.1 ps in R13c).
+- the cell limit stated as locked (P5);
+- the channel fill of both revisions at placement (R14e): every channel and
+  the gap under 65% (base at most 56.0%, LRP at most 61.3%);
+- the clock-pin slew of the tree at TT (45.3 ps base, 40.9 ps LRP, limit
+  60 ps), the base revision's register skew (65.4 ps, aim 80 ps) and the
+  SRAM clock advance of both revisions (within 40 +- 12 ps), R14e.
 
 Open:
 
-- global routing in the new outline does not converge: in R13e the base
-  revision's global route ran 38 overflow iterations (about 92 minutes)
-  and the LRP revision's 17 without reaching zero, and were stopped. The
-  router was taking the clock tree's non-default rules (double spacing, on
-  588 clock nets) off one net at a time, each with a new round of
-  iterations; with the rules off, a two-iteration probe of the base tree
-  ends at 2,104 overflows, nearly all horizontal in the mid-height band,
-  where the gap regions hold the bank, serializer and latent registers
-  (runs record R13);
+- global routing: the base revision's global route converges (R14e: 0
+  overflows after 19 overflow iterations, 29.9 minutes), but on its
+  parasitics the timing falls to -284.1 ps of setup at SS and -109.1 ps of
+  hold at FF (1,278 endpoints) before the repair, whose result was not
+  reached in this session; the LRP revision's route had not converged
+  when the session ended, with most of its overflow in the east half of
+  the gap;
+- the gap after the tree: the LRP revision's gap holds 67.6% of its row
+  area once the tree and its hold buffers are in, over the 65% limit, and
+  the base revision's 62.0%; the final databases add more (runs record
+  R14);
 - detailed routing, the ECO stage, the final databases and sign-off of both
   revisions in the new outline, from a clean checkout by `make signoff`
-  (P4); detailed routing took 3.9 hours in R09, so the routing stage is
-  now split into global routing and two detailed-routing passes that each
-  save their database; `signoff/pending` is empty because no sign-off run
-  has been made on the present design, not because it passes;
-- the clock tree's aims (P2, P6): core_clk register skew at SS 81.9 ps
-  (base) and 97.5 ps (LRP) against 80 ps, the base revision's SRAM clock
-  advance 21.3 to 43.6 ps against 40 +- 12 ps, and 4,056 (base) and 4,608
-  (LRP) hold buffers against 1,500, about 2,100 of them on input-port
-  paths, whose input delay counts from the mean arrival without the
-  shared clock path's credit; the LRP revision misses setup by 36.0 ps
-  after the tree's repair (6 endpoints);
-- the floorplan check on the final databases: the tree and its repair add
-  cells after placement (4 to 10 points per channel in R11), and the LRP
-  revision's gap starts at 63.3% of the 65% limit;
+  (P4); detailed routing took 3.5 to 3.9 hours in R09, so the routing
+  stage is split into global routing and two detailed-routing passes that
+  each save their database; `signoff/pending` is empty because no sign-off
+  run has been made on the present design, not because it passes;
+- the clock tree's aims (P2, P6): the LRP revision's core_clk register
+  skew at SS is 84.8 ps against 80 ps, its port registers stand 48.7 ps
+  from the mean against the limit of 50 ps, and the hold buffers number
+  2,500 (base) and 2,448 (LRP) against 1,500, even with hold repair now
+  free to use delay cells (4,056 and 4,608 in R13e);
+- timing after the tree's repair: `lat_ready` to the latents stage's
+  clock-gate copies misses setup by 7.2 ps (base) and 17.9 ps (LRP), since
+  the gate copies are clocked about 150 ps ahead of the registers; one LRP
+  MAC lane product path misses by 4.2 ps and one LRP hold path by 0.8 ps;
 - the symbol-store checker runs in `make bench` and `make signoff`, not in
   the sign-off bench, since that bench may not reach inside the design;
-
-- CI time: on a clean clone of commit 58cf7c6 with HOME set to an empty
-  folder `.ci/run` passed in 1,429 s, with a global route and a routing
-  probe beside it, over the 20-minute aim; its flow part (synthesis and
-  global placement with its timing passes, then `--early`) is the
-  critical path.
+- CI time: on a clean clone of commit 5bad3d7 with HOME set to an empty
+  folder `.ci/run` passed in 1,282 s, with two global routes beside it,
+  over the 20-minute aim; its flow part (synthesis 276 s, global placement
+  with its timing passes 813 s, then `--early` 164 s) is the critical path.
 
 CI (`.ci/run`) runs the parts of `make test` side by side, each with its
 own log: the flow through global placement with the floorplan check in each
 mode and `signoff run --early`, the function tests of each revision, the
 four-state run and the model tests.
 
-The figures above come from the runs named in each row: R12g for the
-outline (flow of commit 003c040), R13b to R13e (flow of commits eab37b5 to
-58cf7c6), the sign-off runs of the RTL of commit c6719af, and R11 (flow of
+The figures above come from the runs named in each row: R14 to R14e for
+the outline, placement and clock tree (flow of commits 82b4ba8 to
+26f73f8), the sign-off runs of the RTL of commit c6719af, and R11 (flow of
 commit 2d883a6) where the text says so.
