@@ -166,10 +166,11 @@ Open:
   MAC lane product path misses by 4.2 ps and one LRP hold path by 0.8 ps;
 - the symbol-store checker runs in `make bench` and `make signoff`, not in
   the sign-off bench, since that bench may not reach inside the design;
-- CI time: on a clean clone of commit 5bad3d7 with HOME set to an empty
-  folder `.ci/run` passed in 1,282 s, with two global routes beside it,
-  over the 20-minute aim; its flow part (synthesis 276 s, global placement
-  with its timing passes 813 s, then `--early` 164 s) is the critical path.
+- CI time: on a clean clone of commit 26f73f8 with HOME set to an empty
+  folder `.ci/run` passed in 1,305 s (5bad3d7: 1,282 s), with two global
+  routes beside it, over the 20-minute aim; its flow part (synthesis
+  276 s, global placement with its timing passes 813 s, then `--early`
+  164 s) is the critical path.
 
 CI (`.ci/run`) runs the parts of `make test` side by side, each with its
 own log: the flow through global placement with the floorplan check in each
