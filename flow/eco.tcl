@@ -112,7 +112,8 @@ foreach corner [lrange $corners 1 end] {
 # scene defined later), so it is set once all are.
 set_parasitics
 set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
+# The clock range of the global route (flow/route.tcl)
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 set block      [ord::get_db_block]
 set report_dir $build_dir/reports

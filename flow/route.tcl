@@ -11,7 +11,17 @@ source [file dirname [info script]]/route_common.tcl
 # Global routing
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# The clock range applies to the tree's inner nets; the router gives nets
+# that reach register clock pins the signal range. In the overflow
+# iterations the router's maze search ignores the range and reroutes clock
+# nets like any other, so inner clock nets came out up to three times their
+# placement-estimate capacitance (R15, base R14e tree: clkbuf_2_2_0_clk
+# 9.4 fF placed, 32.4 fF after 19 iterations on M4 to M7; routed alone it
+# held 10.0 fF). On M6 and M7, whose resistance per micron is 40% below
+# M4's and M5's, the same detours cost less: hold at FF on global-route
+# parasitics before repair went from -109.1 ps on 1,278 endpoints (M4 to
+# M7) and -87.3 ps on 913 (M5 to M7) to -51.0 ps on 388 (M6 to M7).
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # The tree builder gives its nets a double-spacing rule (588 of 2,508 clock
 # nets in R13e). Where a ruled net crosses a full routing cell, the router
