@@ -16,14 +16,20 @@
 # hyperprior write registers are left free: held in the same gap they filled
 # its west end, where 683 of the 1,350 overflows of a two-iteration route
 # of the placed base revision lay, against none and 804 in all without them
-# (R14).
+# (R14). The LRP fill register, a byte-wide shift register that loads the
+# LRP output word 256 bits at once, stands with that word in the gap of F:
+# held in the gap of E, its 256 load wires crossed the east channel at mid
+# height, and a two-iteration global route of the LRP tree gave 3,946
+# overflows against 2,731 with it in F, and the placed LRP revision's worst
+# slack went from -308.7 to -163.6 ps (R15). The base revision's regions do
+# not change, since its gap of F needs less than half the gap's width.
 set gap_groups {
     A {{^u_operand_fetch/g_hyper_serial}}
     B {{^u_weight_load/(write_data|data_in)} {^u_weight_fetch/bank_wdata}}
     C {{^u_weight_fetch/g_bank_word\\\[[01]\\\]}}
     D {{^u_weight_fetch/g_bank_word\\\[[23]\\\]}}
-    E {{^u_latent_update/g_lat} {^u_lrp/fill_word}}
-    F {{^u_latent_update/latent_word} {^u_lrp/corrected_word}}
+    E {{^u_latent_update/g_lat}}
+    F {{^u_latent_update/latent_word} {^u_lrp/corrected_word} {^u_lrp/fill_word}}
 }
 
 # Each column's south macro, the side of its gap that faces its pins, and
@@ -34,7 +40,7 @@ set gap_columns {
     C u_weight_bank0 east 0.5
     D u_weight_bank2 west 0.5
     E u_slice_plane0 east 1.0
-    F u_slice_plane2 west 0.5
+    F u_slice_plane2 west 0.7
 }
 
 # Fill of each region's rows by its registers. Global placement counts the
