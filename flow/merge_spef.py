@@ -3,13 +3,14 @@
 
 Usage: merge_spef.py BASE.spef OVER.spef OUT.spef
 
-BASE holds every net of the design (the global-route estimate of
+BASE holds the nets that have global routes (the global-route estimate of
 flow/route.tcl); OVER holds the nets that are already routed (the clock
 nets, extracted). Each net of OVER replaces the net of the same name in
-BASE, with its values scaled to BASE's units. OUT has BASE's header and
-names written in full, without a name map. Any net of OVER missing from
-BASE, a missing unit line or an unreadable line stops the merge with an
-error, so that no net keeps a wrong or missing value.
+BASE, or is added where BASE has none (the router skips nets that have
+wires), with its values scaled to BASE's units. OUT has BASE's header and
+names written in full, without a name map. A missing unit line, a name
+outside the name map, a net without its end or an unreadable line stops
+the merge with an error.
 """
 
 import re
@@ -121,9 +122,7 @@ def main():
     _, over_c, over_r, over_nets, over_order = load(over_path)
     if not over_nets:
         fail(f"{over_path}: no net")
-    missing = [name for name in over_order if name not in base_nets]
-    if missing:
-        fail(f"{len(missing)} nets of {over_path} are not in {base_path}, first {missing[0]}")
+    added = [name for name in over_order if name not in base_nets]
     c_scale, r_scale = over_c / base_c, over_r / base_r
     with open(out_path, "w") as out:
         out.write("\n".join(header).rstrip("\n") + "\n\n")
@@ -133,7 +132,10 @@ def main():
             else:
                 lines = base_nets[name]
             out.write("\n".join(lines) + "\n\n")
-    print(f"merge_spef.py: {len(base_order)} nets, {len(over_order)} replaced from {over_path}")
+        for name in added:
+            out.write("\n".join(rescale(over_nets[name], c_scale, r_scale, over_path)) + "\n\n")
+    print(f"merge_spef.py: {len(base_order) + len(added)} nets, {len(over_order) - len(added)} replaced "
+          f"and {len(added)} added from {over_path}")
 
 
 if __name__ == "__main__":

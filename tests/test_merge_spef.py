@@ -100,10 +100,14 @@ def test_clock_net_replaced_and_scaled(tmp_path):
     assert text.count("*D_NET") == 2
 
 
-def test_net_missing_from_base_fails(tmp_path):
-    result, _ = run(tmp_path, BASE, OVER.replace("*1 clk", "*1 clk_other"))
-    assert result.returncode != 0
-    assert "not in" in result.stderr
+def test_net_missing_from_base_is_added(tmp_path):
+    base = BASE[:BASE.index("*D_NET clk")] + BASE[BASE.index("*D_NET n1"):]
+    result, out = run(tmp_path, base, OVER)
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    assert text.count("*D_NET") == 2
+    assert float(net(text, "clk")[0].split()[2]) == 4.0
+    assert "0 replaced and 1 added" in result.stdout
 
 
 def test_missing_unit_fails(tmp_path):
