@@ -202,15 +202,17 @@ has not been made yet.
        holds register groups in placement regions on the side of each gap
        that faces its column's pins (flow/regions.tcl), each sized to its
        registers at 70% fill and released after global placement; the
-       hyperprior serializer stands beside column A's read pins. Channel
+       hyperprior serializer stands beside column A's read pins, and the
+       LRP fill register stands with the LRP output word in the gap of F,
+       so that its 256 load wires stay out of the east channel. Channel
        widths west 11.988, centre 53.244, east 17.580 um. Pins are frozen
        in one file for both revisions. Band narrowed to 1.45 to 1.55.
      - ``make check-band`` (tests/floorplan/test_band.sh) fails the check on
        a 1.60:1 die; the floorplan check on each placed database (runs
        record R14: every channel and the gap under 65% in both revisions,
-       base at most 56.0%, LRP at most 61.3%, R14e) and on each tree
-       database (R14e, run by hand: base gap 62.0%, LRP gap 67.6%, over the
-       limit);
+       base at most 56.0%, R14e; LRP at most 60.8%, R15b) and on each tree
+       database (run by hand: base gap 62.0%, R14e; LRP gap 66.7%, R15b,
+       over the limit, open);
        on each final database (open); the ``die_area_um2`` goal in both
        sign-off runs (open until the final databases exist).
    * - P2
@@ -220,11 +222,15 @@ has not been made yet.
      - Ungated tree rebuilt with short leaf nets, gated subtrees delayed at
        their gate inputs to match (plan, section 10).
      - The project clock report (scripts/clock_report.tcl) of each
-       revision's tree stage (runs record R14, R14e): core_clk register skew
-       at SS 65.4 ps (base) and 84.8 ps (LRP), against the aim of 80 ps;
-       hold buffers 2,500 (base) and 2,448 (LRP), against the aim of
-       1,500, with hold repair now free to use delay cells (4,056 and 4,608
-       in R13e). The LRP skew and both hold-buffer counts are open.
+       revision's tree stage (runs records R14, R15): core_clk register
+       skew at SS 65.4 ps (base, R14e) and 89.7 ps (LRP, R15b), against the
+       aim of 80 ps; hold buffers after the tree 2,500 (base) and 2,736
+       (LRP), against the aim of 1,500, with hold repair now free to use
+       delay cells (4,056 and 4,608 in R13e). The repair on global routes
+       added 806 more in the base revision while the router detoured the
+       clock nets (R15a), and 108 once the clock nets are routed first
+       (R15c), where the register skew on the routed clock is 77.5 ps at SS.
+       The LRP skew and both hold-buffer counts are open.
    * - P3
      - ``lat_ready`` and ``sci_ready`` fed the sequencer through logic, and
        their port paths met setup at SS only after threshold swaps.
@@ -236,7 +242,11 @@ has not been made yet.
        1 gate each); bench ``ready_toggle`` in both revisions (each ready
        toggled every cycle in and out of phase, then at random, then held,
        with one beat a cycle after each hold) and ``backpressure``; port path
-       slack at SS before any swap on each revision's tree stage.
+       slack at SS before any swap on each revision's tree stage: open,
+       ``lat_ready`` to the latents stage's clock-gate copies misses by
+       7.2 ps (base, R14e) and 11.8 ps (LRP, R15b) after the tree, and the
+       base revision's path meets setup after the repair on global routes
+       (R15a).
    * - P4
      - Run R11's figures come from a cached build whose stage keys were
        recomputed by hand.
@@ -244,6 +254,10 @@ has not been made yet.
      - Closing figures only from ``make signoff`` on a clean checkout with an
        empty build folder, at a pinned thread count.
      - Open: the closure run of each revision, with each stage's wall time.
+       Stage times measured so far in the new outline (runs record R15,
+       base): the clock nets' routes 22.8 minutes; global routing with its
+       repair 45.7 minutes (R15c); the first three detailed-routing
+       iterations 31.6, 36.4 and 22.8 minutes at twelve threads (R15a).
    * - P5
      - The README gave the cell limit as 1.5 x 66,000; the locked ``cells``
        is 94,000, and the size check allows 1.5 times that.
@@ -264,7 +278,9 @@ has not been made yet.
        func register 934, scan 1,075, SRAM 720, port 2,678, shift 132. In
        the 708-row outline (R14e) the advance spreads 31.8 to 44.7 ps
        (base) and 29.3 to 43.5 ps (LRP), both within the tolerance; SRAM
-       input hold buffers 138 (base) and 128 (LRP), both modes.
+       input hold buffers 138 (base) and 128 (LRP), both modes. Open: on
+       the base revision's routed clock nets the advance spreads 29.7 to
+       59.3 ps (R15c), and 27.5 to 45.1 ps on the LRP tree (R15b).
    * - P7
      - At 51% and 1.5:1 the die is about 54,586 um2, so two new 448-bit
        output entries would take it past 55,000 um2.

@@ -37,3 +37,9 @@ r14d-groute,2026-12-27,5bad3d7,groute,,,,,,2123,,,,global route of both R14d tre
 r14e-cts,2026-12-27,26f73f8,cts,-7.2,-14.4,163.8,2005.3,1.3,1151,,,,hyperprior write registers out of the gap of A: base gap 56.0% placed and 62.0% after the tree; skew 65.4 ps SS; SRAM advance 31.8-44.7 ps; 2322+178 hold buffers; 2-iteration probe of the tree 1151 overflows
 r14e-cts-lrp,2026-12-27,26f73f8,cts,-17.9,-35.9,79.0,1981.6,-0.8,3946,,,,LRP: 2-iteration probe 3946 overflows mostly in the east half of the gap; gap 61.3% placed and 67.6% after the tree (over 65%); skew 84.8 ps SS; port registers 48.7 ps from the mean; 2266+182 hold buffers
 r14e-groute,2026-12-27,26f73f8,groute,-284.1,-3081.3,-154.1,2011.0,-109.1,0,,,,base global route converged after 19 overflow iterations (29.9 min) with 0 overflows; timing on global-route parasitics before repair (hold at FF on 1278 endpoints); repair not finished in the session; LRP not converged after 17 iterations
+r15a-groute,2026-12-27,8d2618e,groute,-39.9,-129.3,152.4,2004.7,0.6,0,,,,base R14e tree with inner clock nets on M6-M7: 0 overflows after 20 iterations (29.0 min); before repair setup -307.3 and hold -51.0 ps on 388 endpoints (clock nets detoured by the overflow iterations); repair added 622 buffers and 806 hold buffers; figures after the incremental route
+r15a-droute,2026-12-27,8d2618e,droute,,,,,,,6895,,,base detailed route of the R15a global routes at 12 threads: 34899 / 7548 / 6895 violations after iterations 0 / 1 / 2 (31.6 / 36.4 / 22.8 min); stopped in iteration 3 for the clock-first flow
+r15b-cts-lrp,2026-12-27,0812577,cts,-11.8,-24.6,60.4,2003.7,0.8,2731,,,,LRP fill register in the gap of F: placed WNS -163.6 ps; gap 60.8% placed and 66.7% after the tree; skew 89.7 ps SS; SRAM advance 27.5-45.1 ps; 2489+247 hold buffers; 2-iteration probe 2731 overflows against 3946
+r15b-groute-lrp,2026-12-27,8d2618e,groute,-385.4,-3994.6,-185.2,2017.4,-81.1,0,,,,probe of the R15b LRP tree with inner clock nets on M6-M7: 0 overflows after 49 iterations (3 h on one shared thread); timing on global-route parasitics before repair
+r15c-croute,2026-12-27,702f2b6,croute,,,,,,,0,,,clock nets routed globally and in detail before the rest: base 1857 nets in 22.8 min and LRP 2046 nets in 25.9 min at 12 threads; 0 violations
+r15c-groute,2026-12-27,3b885c3,groute,-30.4,-119.3,170.1,2014.5,4.9,0,,,,base with the clock nets routed first: 0 overflows after 20 iterations (29.5 min); before repair setup -369.8 and hold -14.8 ps on 18 endpoints; 108 hold buffers (806 in r15a); register skew 77.5 ps SS on the routed clock; SRAM advance 29.7-59.3 ps; stage 45.7 min

@@ -17,15 +17,19 @@ base revision (SIGNOFF PASS) in the earlier 1.638:1 outline; the outline has
 since been reopened for the 1.5:1 aspect, and the ready inputs and the
 latents output stage have changed in the RTL. In the present outline
 (1.47:1, with a 23.16 um mid-height gap, run R14) both revisions are placed
-with every channel and the gap under the 65% limit and have a clock tree;
-global routing has been run (R14e, figures below), and detailed routing,
-the ECO stage and sign-off of the new outline have not.
+with every channel and the gap under the 65% limit and have a clock tree.
+The base revision is globally routed with its repair, its clock nets
+routed first (R15c, figures below); detailed routing was begun on an
+earlier global route and stopped. The LRP revision's global route
+converges (R15b probe), and its global-route stage with the present flow
+was still running when this was written. The ECO stage and sign-off of
+the new outline have not been run.
 
 ![Placed base revision in the 1.5:1 outline: twelve SRAMs in six columns, logic in the west, centre and east channels and in the mid-height gap](doc/images/dimapur_ctx_place.png)
 
 The picture is the placed base revision of run R14e (flow of commit
 26f73f8). The placed LRP revision is in
-`doc/images/dimapur_ctx_lrp_place.png` (R14e, the same flow). The final
+`doc/images/dimapur_ctx_lrp_place.png` (R15b, flow of commit 0812577). The final
 layout of run R11, in the earlier outline, is in
 `doc/images/dimapur_ctx_final.png`.
 
@@ -36,7 +40,8 @@ Each figure names the run that gave it. Runs are recorded in `runs/`, and
 model and are estimates. The first table gives the present design, the RTL
 of commit c6719af in the outline of commit 82b4ba8, with the flow of the
 commits named in each run (R14e: 26f73f8 for placement, 82b4ba8 for the
-clock tree and global routing).
+clock tree; R15a: 8d2618e for global routing of the base revision; R15b:
+0812577 for the LRP revision's placement and tree).
 
 | Target | Limit | Base | LRP | Run |
 |---|---|---|---|---|
@@ -47,18 +52,20 @@ clock tree and global routing).
 | die area (`die_area_um2` goal) | at most 55,000 um2 | 54,994.1 um2 | same outline | floorplan log, commit 82b4ba8 |
 | outline | 1.45:1 to 1.55:1 (own check), long side east-west | die 284.472 x 193.320 um (1.472), core 282.312 x 191.160 um on 708 rows, mid-height gap 23.16 um | same | floorplan log; `make check-floorplan` |
 | starting utilization | 51% rule (base); the gap was widened after the rule | 49.53% | 52.39% | floorplan logs, R14 |
-| utilization, placed | 48 to 60% (own check) | 50.7% | 53.4% | floorplan check, R14e |
-| utilization per channel, placed | at most 65% | west 47.2%, centre 52.9%, east 50.7%, mid-height gap 56.0% | west 48.9%, centre 55.2%, east 51.9%, mid-height gap 61.3% | floorplan check, R14e |
-| utilization per channel, after the tree | at most 65% at final | west 53.4%, centre 57.2%, east 56.5%, gap 62.0% | west 56.1%, centre 59.6%, east 58.1%, **gap 67.6%** | floorplan check run by hand on `4_cts.odb`, R14e |
-| core_clk setup at SS, placed, ideal clocks | none before the tree's repair | -90.3 ps (19 endpoints, MAC lane products) | -308.7 ps (7 endpoints, MAC lane products) | placement logs, R14e |
+| utilization, placed | 48 to 60% (own check) | 50.7% | 53.4% | floorplan check, R14e (base), R15b (LRP) |
+| utilization per channel, placed | at most 65% | west 47.2%, centre 52.9%, east 50.7%, mid-height gap 56.0% | west 48.7%, centre 55.8%, east 51.0%, mid-height gap 60.8% | floorplan check, R14e (base), R15b (LRP) |
+| utilization per channel, after the tree | at most 65% at final | west 53.4%, centre 57.2%, east 56.5%, gap 62.0% | west 56.1%, centre 60.5%, east 57.0%, **gap 66.7%** | floorplan check run by hand on `4_cts.odb`, R14e (base), R15b (LRP) |
+| core_clk setup at SS, placed, ideal clocks | none before the tree's repair | -90.3 ps (19 endpoints, MAC lane products) | -163.6 ps (19 endpoints) | placement logs, R14e (base), R15b (LRP) |
 | ready inputs | registers only, one gate | `lat_ready`, `sci_ready`: 2 endpoints, 1 gate each | same | synthesized netlists of commits b0a79b2 and c6719af |
-| core_clk register skew at SS, after the tree | under 80 ps (aim) | 65.4 ps | **84.8 ps** | clock report, R14e |
-| clock-pin slew at TT, after the tree | at most 60 ps | 45.3 ps | 40.9 ps | clock report, R14e |
-| SRAM clock advance at SS | 40 +- 12 ps (aim) | 31.8 to 44.7 ps | 29.3 to 43.5 ps | clock report, R14e |
-| hold buffers after the tree, func + shift | under 1,500 (aim) | **2,322 + 178 = 2,500** | **2,266 + 182 = 2,448** | clock report, R14e |
-| core_clk setup at SS after the tree's repair | >= 0 | **-7.2 ps** (2 endpoints, `lat_ready` to the latents gate copies) | **-17.9 ps** (4 endpoints, `lat_ready` and a MAC lane product) | R14e tree stage |
-| core_clk hold at FF after the tree's repair | >= 0 | +1.3 ps | **-0.8 ps** (1 endpoint) | R14e tree stage |
-| global route | no overflow | 0 overflows after 19 overflow iterations (29.9 min); on global-route parasitics before repair, setup -284.1 ps at SS and hold -109.1 ps at FF (1,278 endpoints); the repair was still running when the session ended | **not converged**: in its 17th overflow iteration when the session ended (3,946 overflows in a two-iteration probe) | R14e `make groute` (congestion map `doc/images/dimapur_ctx_congestion.png`) |
+| core_clk register skew at SS, after the tree | under 80 ps (aim) | 65.4 ps | **89.7 ps** | clock report, R14e (base), R15b (LRP) |
+| clock-pin slew at TT, after the tree | at most 60 ps | 45.3 ps | 43.1 ps | clock report, R14e (base), R15b (LRP) |
+| SRAM clock advance at SS | 40 +- 12 ps (aim) | 31.8 to 44.7 ps | **27.5** to 45.1 ps | clock report, R14e (base), R15b (LRP) |
+| hold buffers, func + shift | under 1,500 (aim) | tree **2,322 + 178**, global-route repair 108: **2,608** (806 with the clock nets detoured, R15a) | tree **2,489 + 247 = 2,736** | clock report, R14e tree and R15c global route (base), R15b (LRP) |
+| core_clk setup at SS after the tree's repair | >= 0 | **-7.2 ps** (2 endpoints, `lat_ready` to the latents gate copies) | **-11.8 ps** (3 endpoints, `lat_ready` to the gate copies) | R14e (base), R15b (LRP) tree stage |
+| core_clk hold at FF after the tree's repair | >= 0 | +1.3 ps | +0.8 ps | R14e (base), R15b (LRP) tree stage |
+| global route | no overflow | clock nets routed first (R15c): 0 overflows after 20 overflow iterations (29.5 min); before repair, setup -369.8 ps at SS and hold -14.8 ps at FF (18 endpoints; -51.0 ps on 388 with the clock nets routed with the rest, R15a, and -109.1 ps on 1,278 on M4 to M7, R14e) | 0 overflows after 49 overflow iterations (3 h on one shared thread, R15b probe, clock on M6 and M7); on its parasitics before repair, setup -385.4 ps at SS and hold -81.1 ps at FF (710 endpoints) | R15c `make croute groute` (congestion map `doc/images/dimapur_ctx_congestion.png`), R15b probe |
+| timing after the repair on global routes | >= 0 | **setup -30.4 ps at SS** (8 endpoints, MAC lane products of lanes 19 and 6), hold +4.9 ps at FF; `lat_ready` met (R15a) | not run | R15c `make groute` |
+| core_clk register skew at SS on the routed clock | under 80 ps (aim) | 77.5 ps (FF 44.8 ps); SRAM advance **29.7 to 59.3 ps** | not run | clock report on the R15c global-route database |
 | shared outline | identical | floorplans of both revisions compare equal (outline, 1,960 rows, 2,189 pins, 12 macros, 14,044 straps) | | `scripts/check_shared_outline.py` on the R14d floorplans |
 
 Not yet measured in the new outline: detailed routing, the ECO stage, every sign-off check after placement, power, IR
@@ -81,10 +88,10 @@ files; each stage runs again only when its inputs' content changes.
 
 | Command | What it does |
 |---|---|
-| `make -k -j5 test` | the test command of CI, which `.ci/run` runs as separate parts side by side: model tests, `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through global placement with the floorplan check in each mode, and `signoff run --early` |
+| `make -k -j5 test` | the test command of CI, which `.ci/run` runs as separate parts side by side: model tests and the SPEF merge tests (`tests/test_merge_spef.py`), `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through global placement with the floorplan check in each mode, and `signoff run --early` |
 | `make synth floorplan place` | the flow stages up to placement, base revision |
 | `make lrp-place` | the same stages for the LRP revision, in `build/dimapur_ctx_lrp` |
-| `make cts groute route eco final` | clock tree with scan regrouping and the clock report; global routing with its repair (`5_route_global.odb`); detailed routing in two saved passes (`5_route_first.odb`, `5_route.odb`); the ECO on the routed database; fill, final database, GDS and the hand-off views |
+| `make cts croute groute route eco final` | clock tree with scan regrouping and the clock report; the clock nets routed globally and in detail ahead of the rest (`5_route_clock.odb`); global routing with its repair on global-route parasitics and the clock nets' extracted ones (`5_route_global.odb`); detailed routing in two saved passes (`5_route_first.odb`, `5_route.odb`); the ECO on the routed database; fill, final database, GDS and the hand-off views |
 | `make views` | LEF abstract, Liberty at SS, TT and FF (one corner a session), mode SDCs, netlist, SPEF and GDS in `build/<revision>/views` |
 | `make signoff` | both revisions, one after the other: every stage to GDS and views, the project's own checks and the full `signoff run`; then the shared-outline check |
 | `make bench` | the testbench on the RTL of both revisions, with the symbol-store checker at the plane pins |
@@ -130,47 +137,62 @@ Closed since run R11:
   R11 database;
 - the interface and specification documents rewritten as datasheets;
 - the cell limit stated as locked (P5);
-- the channel fill of both revisions at placement (R14e): every channel and
-  the gap under 65% (base at most 56.0%, LRP at most 61.3%);
-- the clock-pin slew of the tree at TT (45.3 ps base, 40.9 ps LRP, limit
-  60 ps), the base revision's register skew (65.4 ps, aim 80 ps) and the
-  SRAM clock advance of both revisions (within 40 +- 12 ps), R14e.
+- the channel fill of both revisions at placement: every channel and the
+  gap under 65% (base at most 56.0%, R14e; LRP at most 60.8%, R15b);
+- the LRP fill register beside the LRP output word in the gap of F, which
+  took 256 wires out of the east channel (R15b: two-iteration global-route
+  overflow 3,946 to 2,731, placed worst slack -308.7 to -163.6 ps);
+- the clock nets' detours in global routing (R15): the clock nets are
+  routed globally and in detail before the other nets (`make croute`), and
+  the repair on global routes times them on their extracted wires;
+- the clock-pin slew of the tree at TT (45.3 ps base, R14e; 43.1 ps LRP,
+  R15b; limit 60 ps) and the base revision's register skew (65.4 ps, aim
+  80 ps, R14e).
 
 Open:
 
-- global routing: the base revision's global route converges (R14e: 0
-  overflows after 19 overflow iterations, 29.9 minutes), but on its
-  parasitics the timing falls to -284.1 ps of setup at SS and -109.1 ps of
-  hold at FF (1,278 endpoints) before the repair, whose result was not
-  reached in this session; the LRP revision's route had not converged
-  when the session ended, with most of its overflow in the east half of
-  the gap;
-- the gap after the tree: the LRP revision's gap holds 67.6% of its row
-  area once the tree and its hold buffers are in, over the 65% limit, and
-  the base revision's 62.0%; the final databases add more (runs record
-  R14);
+- global routing of the LRP revision with the present flow (its clock
+  nets are routed, R15c; the global-route stage had not finished), and its
+  repair; the LRP route needed 49 overflow iterations in the R15b probe,
+  against 20 for the base revision;
+- timing on the base revision's global routes after repair: setup misses
+  by 30.4 ps at SS on MAC lane product paths (8 endpoints), whose data
+  nets the router detours at the centre channel; 20 of the 1,857
+  pre-routed clock nets lost their wires in the repair's incremental route
+  and are routed again in detail; the SRAM clock advance on the routed
+  clock is 29.7 to 59.3 ps, outside 40 +- 12 ps (R15c);
+- the gap after the tree: the LRP revision's gap holds 66.7% of its row
+  area once the tree and its hold buffers are in (R15b), over the 65%
+  limit, and the base revision's 62.0% (R14e); in the LRP gaps the tree
+  put 135 um2 of clock buffers and 805 delay cells (82 um2); the final
+  databases add more;
 - detailed routing, the ECO stage, the final databases and sign-off of both
   revisions in the new outline, from a clean checkout by `make signoff`
-  (P4); detailed routing took 3.5 to 3.9 hours in R09, so the routing
-  stage is split into global routing and two detailed-routing passes that
-  each save their database; `signoff/pending` is empty because no sign-off
+  (P4); detailed routing took 3.5 to 3.9 hours in R09, and in R15a the
+  base revision's first three router iterations took 31.6, 36.4 and 22.8
+  minutes (34,899, 7,548 and 6,895 violations) before the run was stopped
+  for the clock-first flow; `signoff/pending` is empty because no sign-off
   run has been made on the present design, not because it passes;
 - the clock tree's aims (P2, P6): the LRP revision's core_clk register
-  skew at SS is 84.8 ps against 80 ps, its port registers stand 48.7 ps
-  from the mean against the limit of 50 ps, and the hold buffers number
-  2,500 (base) and 2,448 (LRP) against 1,500, even with hold repair now
-  free to use delay cells (4,056 and 4,608 in R13e);
+  skew at SS is 89.7 ps against 80 ps and one of its SRAMs is advanced
+  27.5 ps, outside 40 +- 12 ps (R15b); the tree's hold buffers number
+  2,500 (base, R14e) and 2,736 (LRP, R15b) against 1,500, even with hold
+  repair free to use delay cells (4,056 and 4,608 in R13e), and the
+  repair on global routes adds 108 more in the base revision (R15c; 806
+  with the clock nets detoured, R15a);
 - timing after the tree's repair: `lat_ready` to the latents stage's
-  clock-gate copies misses setup by 7.2 ps (base) and 17.9 ps (LRP), since
-  the gate copies are clocked about 150 ps ahead of the registers; one LRP
-  MAC lane product path misses by 4.2 ps and one LRP hold path by 0.8 ps;
+  clock-gate copies misses setup by 7.2 ps (base, R14e) and 11.8 ps (LRP,
+  R15b), since the gate copies are clocked about 150 ps ahead of the
+  registers and the port buffer stands beside the queue, 135 um from the
+  pin; in the base revision the repair on global routes mends it (R15a);
 - the symbol-store checker runs in `make bench` and `make signoff`, not in
   the sign-off bench, since that bench may not reach inside the design;
-- CI time: on a clean clone of commit 26f73f8 with HOME set to an empty
-  folder `.ci/run` passed in 1,305 s (5bad3d7: 1,282 s), with two global
-  routes beside it, over the 20-minute aim; its flow part (synthesis
-  276 s, global placement with its timing passes 813 s, then `--early`
-  164 s) is the critical path.
+- CI time: the CI run at the landing of commit 00ad264 passed in 1,124 s,
+  under the 20-minute aim; on a clean clone of commit 3b885c3 with HOME
+  set to an empty folder and two global routes beside it `.ci/run` passed
+  in 1,271 s (26f73f8: 1,305 s). The flow part (synthesis 276 s, global placement with its
+  timing passes 813 s, then `--early` 164 s) is the critical path, so the
+  margin is small.
 
 CI (`.ci/run`) runs the parts of `make test` side by side, each with its
 own log: the flow through global placement with the floorplan check in each
@@ -178,6 +200,8 @@ mode and `signoff run --early`, the function tests of each revision, the
 four-state run and the model tests.
 
 The figures above come from the runs named in each row: R14 to R14e for
-the outline, placement and clock tree (flow of commits 82b4ba8 to
-26f73f8), the sign-off runs of the RTL of commit c6719af, and R11 (flow of
-commit 2d883a6) where the text says so.
+the outline, the base placement and clock tree (flow of commits 82b4ba8 to
+26f73f8), R15a to R15c for global routing and the LRP placement and tree
+(flow of commits 8d2618e to 3b885c3, `runs/r15_clock_detours_lrp_fill.rst`),
+the sign-off runs of the RTL of commit c6719af, and R11 (flow of commit
+2d883a6) where the text says so.
