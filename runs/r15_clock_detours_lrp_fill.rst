@@ -16,7 +16,12 @@ beside them on the 15 cores, so wall times are upper bounds:
 - R15b: the LRP fill register moved to the gap of F (commit 0812577),
   ``make place`` and ``make cts`` of the LRP revision in a scratch build
   folder, a two-iteration and a full global-route probe of its tree, and
-  ``make clock-report``.
+  ``make clock-report``;
+- R15c: the flow of commits 702f2b6 and 3b885c3, clock nets routed first:
+  ``make croute`` of both revisions and ``make groute`` of the base
+  revision in scratch build folders, and the clock report on the base
+  revision's global-route database; the LRP revision's ``make groute`` was
+  still running when the session ended.
 
 
 Clock nets detoured by the global router
@@ -34,15 +39,16 @@ two long wires:
                                          (M5 wire values)     (5 iterations)     (M4 to M7)
    clkbuf_2_2_0_clk                      9.39 fF              10.00 fF           32.43 fF
    clkbuf_0_clock_gate_copy_89_net       10.04 fF             10.76 fF           35.10 fF
-   wire delay to the next buffer (FF)    18.3 / 2.6 ps        18.9 / 3.8 ps      69.2 / 80.3 ps
+   delay of the next stage at FF         18.3 / 2.6 ps        18.9 / 3.8 ps      69.2 / 80.3 ps
    hold slack of the path at FF          +28.9 ps             (data nets unrouted)   -109.1 ps
 
 Routed alone, the clock nets keep their estimated length. The router's
 overflow iterations rip up and reroute every net that crosses a full edge,
 clock nets included, and its maze search ignores a net's layer range (it is
 applied at layer assignment), so inner clock nets came out up to three
-times longer. The router's source also gives the clock range only to nets
-that reach no register clock pin; leaf nets take the signal range.
+times longer. The router's source (read, not run) also gives the clock
+range only to nets that reach no register clock pin; leaf nets take the
+signal range.
 
 Three full routes of the R14e base tree, the same in all but the inner
 clock nets' layers, on global-route parasitics before any repair:
@@ -174,9 +180,10 @@ misses left after the repair are the same MAC lane product paths as in
 R15a (lanes 19 and 6, -30.4 to -7.4 ps), whose data nets the router
 detours at the centre channel; they are left to the ECO stage. During the
 repair's incremental route 20 of the 1,857 routed clock nets lost their
-wires (their cells were held in place, but nets near overflow are rerouted
-as well); those 20 are timed on global-route estimates, and detailed
-routing routes them again. The clock report on this database:
+wires although their cells were held in place (the router's source, read
+and not run, also reroutes nets near overflow; which cause applied to each
+net was not read). Those 20 are timed on global-route estimates, and
+detailed routing routes them again. The clock report on this database:
 
 .. code-block:: text
 
@@ -189,9 +196,10 @@ routing routes them again. The clock report on this database:
    hold buffers: tree func + shift, this stage               2,322 + 178, 108 (register 52, scan 33, port 23)
 
 The SRAM clock advance, 31.8 to 44.7 ps on the tree's estimate, spreads on
-the routed clock: the SRAMs' clock nets are extracted shorter than the
-estimate gave them, so the tree's advance needs setting on routed clock
-wires.
+the routed clock to 29.7 to 59.3 ps, outside the tolerance; the extracted
+latencies of the SRAM clock pins and of the registers differ from the
+estimate by different amounts. The cause was not read; the advance has to
+be set on routed clock wires.
 
 The R15c stage databases of the base revision were installed in the build
 folder with their stage keys, and ``make route`` starts from them. The LRP
