@@ -41,7 +41,8 @@ model and are estimates. The first table gives the present design, the RTL
 of commit c6719af in the outline of commit 82b4ba8, with the flow of the
 commits named in each run (R14e: 26f73f8 for placement, 82b4ba8 for the
 clock tree; R15a: 8d2618e for global routing of the base revision; R15b:
-0812577 for the LRP revision's placement and tree).
+0812577 for the LRP revision's placement and tree; R15c: 3b885c3 for the
+clock nets' routes and the base revision's global routing).
 
 | Target | Limit | Base | LRP | Run |
 |---|---|---|---|---|
