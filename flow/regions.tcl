@@ -48,7 +48,15 @@ set gap_columns {
 # its registers need raised the LRP revision's top-level utilization from
 # 60.8% to 63.0% (R12h), above the target density, and the placer then
 # raised the target to 0.63 and filled the centre channel to it (R13).
-set gap_fill 0.70
+# The regions fill to 70%, and the rest of the gap to about 55%, so the
+# gap's fill falls as the regions widen. In the LRP revision the gap held
+# 60.8% of its rows placed and 66.7% after the tree (R15b), over the 65%
+# limit, so its regions fill to 60%: placed, the gap then held 57.3% and
+# the centre channel 58.0% against 55.8% (R16, a probe at three threads).
+# The base revision's gap held 62.0% after the tree (R14e), and its regions
+# do not change.
+set gap_fill     0.70
+set gap_fill_lrp 0.60
 
 set block       [ord::get_db_block]
 set gap_members {}
@@ -57,6 +65,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+    if {[string match u_lrp/* $name]} {
+        set gap_fill $gap_fill_lrp
+    }
     dict for {column patterns} $gap_groups {
         foreach pattern $patterns {
             if {[regexp $pattern $name]} {
