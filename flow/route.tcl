@@ -175,6 +175,24 @@ set hold_margin 5
 route_parasitics
 report_stage 5_route_global
 
+# The repair may resize or move cells on the routed clock nets (R15c: 38
+# registers sized for setup, 55 cells moved). Their wires then miss those
+# pins, so every clock net is routed again in detail below, and the count
+# is printed. Marked dont_touch instead, the registers stopped the repair
+# (RSZ-3006: no buffer can be inserted before a dont_touch load, R16).
+proc clock_cell_signature {nets} {
+    set signature {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            dict set signature [$inst getName] \
+                [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $signature
+}
+set clock_cells_before [clock_cell_signature $clock_routed]
+
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 
@@ -204,6 +222,23 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
+set resized 0
+set moved   0
+dict for {name value} [clock_cell_signature $clock_routed] {
+    if {![dict exists $clock_cells_before $name]} {
+        incr moved
+        continue
+    }
+    set before [dict get $clock_cells_before $name]
+    if {[lindex $before 0] ne [lindex $value 0]} {
+        incr resized
+    }
+    if {[lrange $before 1 end] ne [lrange $value 1 end]} {
+        incr moved
+    }
+}
+puts "Cells on routed clock nets resized in the repair: $resized, moved or added: $moved"
+
 route_parasitics
 report_stage 5_route_repaired
 
@@ -213,6 +248,25 @@ check_antennas -report_file $report_dir/5_route_antenna.rpt
 # ------------------------------------------------------------------------------
 # Repaired global routes
 # ------------------------------------------------------------------------------
+
+# The clock nets' wires served the global route, as obstructions, and the
+# repair, as parasitics. Detailed routing routes them again with the other
+# nets, along the guides of their own route (flow/clock_route.tcl). Kept as
+# wires, they no longer reached the pins of the cells that the repair had
+# resized or moved, and detailed routing stopped after its first iteration
+# with a connectivity error (DRT-0206) and 200,875 violations (R16a),
+# against 34,899 with every net routed together (R15a).
+set unwired 0
+foreach net $clock_routed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+    if {![llength [$net getGuides]]} {
+        error "route.tcl: clock net [$net getName] has no global-route guides"
+    }
+}
+puts "Clock nets left to detailed routing, on their own guides: $unwired"
 
 # The repaired global routes are the stage's database, so that detailed
 # routing (flow/droute.tcl) is a stage of its own and runs again alone.
