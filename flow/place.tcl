@@ -36,6 +36,48 @@ elapsed "global placement"
 
 release_gap_regions
 
+# The ready inputs' port buffers stand in the row nearest to their pins, so
+# that the buffer, not the pin's driver, drives the wire to the ready
+# input's gate and register. Placed by the placer, the buffer of lat_ready
+# stood 135 um from its pin, beside the latents queue, and the path to the
+# latents stage's clock-gate copies missed setup by 25.7 ps at SS after the
+# tree (LRP, R16b); moved to the row 35 um from the pin, the path met with
+# 4.7 ps to spare (R16d probe). The buffer of sci_ready stood 100 um from
+# its pin.
+foreach port {lat_ready sci_ready} {
+    set bterm [$block findBTerm $port]
+    set net   [$bterm getNet]
+    set pin   [$bterm getBBox]
+    set px    [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py    [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        error "place.tcl: no port buffer on $port"
+    }
+    set width [[$buffer getMaster] getWidth]
+    set best  ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set x [expr {min(max($px - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+        set y [$box yMin]
+        set d [expr {abs($x + $width / 2 - $px) + abs($y - $py)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d $x $y]
+        }
+    }
+    lassign $best d x y
+    lassign [$buffer getLocation] x0 y0
+    $buffer setLocation $x $y
+    puts [format "Port buffer of %s: %s moved from (%.1f, %.1f) to (%.1f, %.1f), %.1f um from its pin" $port \
+        [$buffer getName] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+        [expr {$d / 1000.0}]]
+}
+
 # An input that feeds one register loses its buffer once the cells are
 # spread. The buffers of the west pins gathered at the nearest rows, the
 # west end of the mid-height gap, where 1,270 of the 2,436 overflows of a
