@@ -210,9 +210,10 @@ has not been made yet.
      - ``make check-band`` (tests/floorplan/test_band.sh) fails the check on
        a 1.60:1 die; the floorplan check on each placed database (runs
        record R14: every channel and the gap under 65% in both revisions,
-       base at most 56.0%, R14e; LRP at most 60.8%, R15b) and on each tree
-       database (run by hand: base gap 62.0%, R14e; LRP gap 66.7%, R15b,
-       over the limit, open);
+       base at most 56.0%, R14e; LRP at most 58.0%, R16b) and on each tree
+       database (run by hand: base gap 62.0%, R14e; LRP gap 66.7% with its
+       gap regions filled to 70%, R15b, and 63.9% filled to 60%, commit
+       85ff969, R16b, centre channel 62.8%);
        on each final database (open); the ``die_area_um2`` goal in both
        sign-off runs (open until the final databases exist).
    * - P2
@@ -230,6 +231,10 @@ has not been made yet.
        added 806 more in the base revision while the router detoured the
        clock nets (R15a), and 108 once the clock nets are routed first
        (R15c), where the register skew on the routed clock is 77.5 ps at SS.
+       The LRP tree of R16b gives 124.1 ps at SS (89.6 at TT), limited by
+       small gated groups of eight registers whose gate drives them over
+       long wires without a buffer (566 to 623 ps within one group), and
+       2,836 hold buffers, 1,209 of them on port paths (runs record R16).
        The LRP skew and both hold-buffer counts are open.
    * - P3
      - ``lat_ready`` and ``sci_ready`` fed the sequencer through logic, and
@@ -244,9 +249,13 @@ has not been made yet.
        with one beat a cycle after each hold) and ``backpressure``; port path
        slack at SS before any swap on each revision's tree stage: open,
        ``lat_ready`` to the latents stage's clock-gate copies misses by
-       7.2 ps (base, R14e) and 11.8 ps (LRP, R15b) after the tree, and the
-       base revision's path meets setup after the repair on global routes
-       (R15a).
+       7.2 ps (base, R14e) and 25.7 ps (LRP, R16b) after the tree, with
+       the port buffer placed 135 um from the pin; the base revision's
+       path meets setup after the repair on global routes (R15a). Since
+       commit 1585ee0 the ready inputs' port buffers stand in the row
+       nearest to their pins: after the tree the path meets with 3.7 ps
+       (base) and 4.7 ps (LRP) to spare in the clean build of that commit
+       (R16e). Open on the final databases.
    * - P4
      - Run R11's figures come from a cached build whose stage keys were
        recomputed by hand.
@@ -258,6 +267,11 @@ has not been made yet.
        base): the clock nets' routes 22.8 minutes; global routing with its
        repair 45.7 minutes (R15c); the first three detailed-routing
        iterations 31.6, 36.4 and 22.8 minutes at twelve threads (R15a).
+       The first pass of detailed routing (iterations 0 to 3) took
+       1 h 54.5 min (R16c). A clean checkout of commit 1585ee0 ran
+       ``make cts`` of both revisions (runs record R16e; base: synthesis
+       235 s, floorplan 21 s, placement 1,015 s, tree 964 + 192 s); the
+       closing run continues from its last stage.
    * - P5
      - The README gave the cell limit as 1.5 x 66,000; the locked ``cells``
        is 94,000, and the size check allows 1.5 times that.
@@ -280,7 +294,7 @@ has not been made yet.
        (base) and 29.3 to 43.5 ps (LRP), both within the tolerance; SRAM
        input hold buffers 138 (base) and 128 (LRP), both modes. Open: on
        the base revision's routed clock nets the advance spreads 29.7 to
-       59.3 ps (R15c), and 27.5 to 45.1 ps on the LRP tree (R15b).
+       59.3 ps (R15c); on the LRP tree 28.5 to 45.0 ps (R16b, within).
    * - P7
      - At 51% and 1.5:1 the die is about 54,586 um2, so two new 448-bit
        output entries would take it past 55,000 um2.

@@ -43,3 +43,11 @@ r15b-cts-lrp,2026-12-27,0812577,cts,-11.8,-24.6,60.4,2003.7,0.8,2731,,,,LRP fill
 r15b-groute-lrp,2026-12-27,8d2618e,groute,-385.4,-3994.6,-185.2,2017.4,-81.1,0,,,,probe of the R15b LRP tree with inner clock nets on M6-M7: 0 overflows after 49 iterations (3 h on one shared thread); timing on global-route parasitics before repair
 r15c-croute,2026-12-27,702f2b6,croute,,,,,,,0,,,clock nets routed globally and in detail before the rest: base 1857 nets in 22.8 min and LRP 2046 nets in 25.9 min at 12 threads; 0 violations
 r15c-groute,2026-12-27,3b885c3,groute,-30.4,-119.3,170.1,2014.5,4.9,0,,,,base with the clock nets routed first: 0 overflows after 20 iterations (29.5 min); before repair setup -369.8 and hold -14.8 ps on 18 endpoints; 108 hold buffers (806 in r15a); register skew 77.5 ps SS on the routed clock; SRAM advance 29.7-59.3 ps; stage 45.7 min
+r16a-droute,2026-12-27,3b885c3,droute,,,,,,,200875,,,base detailed route on the R15c database with the clock nets' wires kept: stopped after iteration 0 with DRT-0206 (connectivity) on 92 clock nets whose wires missed 26 registers resized by the repair; 52.0 min at 12 threads
+r16b-cts-lrp,2026-12-27,85ff969,cts,-25.7,-124.9,124.2,1940.8,-3.8,,,,,LRP gap regions filled to 60%: gap 57.3% placed and 63.9% after the tree (66.7% in r15b); centre channel 62.8%; placed WNS +53.8 ps; skew 124.1 ps SS; SRAM advance 28.5-45.0 ps; 2703+133 hold buffers; worst path lat_ready to the gate copies
+r16c-groute,2026-12-27,6b8566e,groute,-30.4,-119.3,170.1,2014.5,4.9,0,,,,base: the R15c figures repeated exactly; 26 cells on routed clock nets resized by the repair and none moved; the clock nets' wires removed and their guides kept for detailed routing; stage 50.5 min on a shared machine
+r16d-cts-lrp,2026-12-27,1585ee0,cts,4.7,0.0,124.2,1940.8,2.9,,,,,probe at two threads: ready inputs' port buffers moved to the rows nearest their pins after global placement; lat_ready paths met (+4.7 ps against -25.7); gap 63.9%; 2704+132 hold buffers
+r16c-droute,2026-12-27,6b8566e,droute,,,,,,,9714,,,base detailed route first pass on the r16c database with the clock nets routed along their own guides: 63515 / 24386 / 22127 / 9714 violations after iterations 0 to 3 (33.0 / 34.3 / 24.7 / 22.4 min at 12 threads; R09 had 1161 after iteration 3); second pass running at the stop
+r16c-croute-lrp,2026-12-27,6b8566e,croute,,,,,,,0,,,LRP clock nets routed first on the r16b tree: 1971 nets and 0 violations in 21.7 min at 12 threads
+r16c-groute-lrp,2026-12-27,6b8566e,groute,-31.8,-127.6,89.3,1919.6,-1.0,0,,,,LRP: 0 overflows after 37 iterations (1 h 55 min on a shared thread); before repair setup -324.0 and hold -44.5 ps on 141 endpoints; 1171 slew and 335 hold buffers; worst path lat_ready to the gate copies; stage 147 min
+r16e-cts,2026-12-27,1585ee0,cts,3.7,0.0,163.8,2005.3,1.3,,,,,clean checkout with an empty build folder: base synthesis 235 s / floorplan 21 s / placement 1015 s / tree 964+192 s; gap 62.0% after the tree; skew 65.4 ps SS; 2500 hold buffers (port 1277); lat_ready met with its port buffer at the pin

@@ -17,19 +17,21 @@ base revision (SIGNOFF PASS) in the earlier 1.638:1 outline; the outline has
 since been reopened for the 1.5:1 aspect, and the ready inputs and the
 latents output stage have changed in the RTL. In the present outline
 (1.47:1, with a 23.16 um mid-height gap, run R14) both revisions are placed
-with every channel and the gap under the 65% limit and have a clock tree.
-The base revision is globally routed with its repair, its clock nets
-routed first (R15c, figures below); detailed routing was begun on an
-earlier global route and stopped. The LRP revision's global route
-converges (R15b probe), and its global-route stage with the present flow
-was still running when this was written. The ECO stage and sign-off of
-the new outline have not been run.
+and have a clock tree with every channel and the gap under the 65% limit
+(R16b, R16e). Both are globally routed with their repair, their clock nets
+routed first (R16c). Detailed routing of the base revision no longer
+stops, but converges slowly: 9,714 violations after its first four
+iterations (R16c, against 1,161 in R09); its second pass was running when
+this was written. The ECO stage and sign-off of the new outline have not been run. A clean
+checkout of commit 1585ee0 has been built through the clock tree of both
+revisions (R16e).
 
 ![Placed base revision in the 1.5:1 outline: twelve SRAMs in six columns, logic in the west, centre and east channels and in the mid-height gap](doc/images/dimapur_ctx_place.png)
 
 The picture is the placed base revision of run R14e (flow of commit
-26f73f8). The placed LRP revision is in
-`doc/images/dimapur_ctx_lrp_place.png` (R15b, flow of commit 0812577). The final
+26f73f8; the clean build of commit 1585ee0, R16e, differs only in the two
+ready inputs' port buffers). The placed LRP revision is in
+`doc/images/dimapur_ctx_lrp_place.png` (R16b, flow of commit 85ff969). The final
 layout of run R11, in the earlier outline, is in
 `doc/images/dimapur_ctx_final.png`.
 
@@ -40,9 +42,12 @@ Each figure names the run that gave it. Runs are recorded in `runs/`, and
 model and are estimates. The first table gives the present design, the RTL
 of commit c6719af in the outline of commit 82b4ba8, with the flow of the
 commits named in each run (R14e: 26f73f8 for placement, 82b4ba8 for the
-clock tree; R15a: 8d2618e for global routing of the base revision; R15b:
-0812577 for the LRP revision's placement and tree; R15c: 3b885c3 for the
-clock nets' routes and the base revision's global routing).
+clock tree; R15a: 8d2618e for global routing of the base revision; R15c:
+3b885c3 for the clock nets' routes and the base revision's global routing;
+R16b: 85ff969 for the LRP revision's placement and tree; R16c: 6b8566e
+for global and detailed routing of both revisions; R16d: the LRP probe
+of the port-buffer placement of commit 1585ee0; R16e: a clean checkout
+of commit 1585ee0 through the clock tree of both revisions).
 
 | Target | Limit | Base | LRP | Run |
 |---|---|---|---|---|
@@ -53,19 +58,20 @@ clock nets' routes and the base revision's global routing).
 | die area (`die_area_um2` goal) | at most 55,000 um2 | 54,994.1 um2 | same outline | floorplan log, commit 82b4ba8 |
 | outline | 1.45:1 to 1.55:1 (own check), long side east-west | die 284.472 x 193.320 um (1.472), core 282.312 x 191.160 um on 708 rows, mid-height gap 23.16 um | same | floorplan log; `make check-floorplan` |
 | starting utilization | 51% rule (base); the gap was widened after the rule | 49.53% | 52.39% | floorplan logs, R14 |
-| utilization, placed | 48 to 60% (own check) | 50.7% | 53.4% | floorplan check, R14e (base), R15b (LRP) |
-| utilization per channel, placed | at most 65% | west 47.2%, centre 52.9%, east 50.7%, mid-height gap 56.0% | west 48.7%, centre 55.8%, east 51.0%, mid-height gap 60.8% | floorplan check, R14e (base), R15b (LRP) |
-| utilization per channel, after the tree | at most 65% at final | west 53.4%, centre 57.2%, east 56.5%, gap 62.0% | west 56.1%, centre 60.5%, east 57.0%, **gap 66.7%** | floorplan check run by hand on `4_cts.odb`, R14e (base), R15b (LRP) |
-| core_clk setup at SS, placed, ideal clocks | none before the tree's repair | -90.3 ps (19 endpoints, MAC lane products) | -163.6 ps (19 endpoints) | placement logs, R14e (base), R15b (LRP) |
+| utilization, placed | 48 to 60% (own check) | 50.7% | 53.4% | floorplan check, R14e and R16e (base), R16b (LRP) |
+| utilization per channel, placed | at most 65% | west 47.2%, centre 52.9%, east 50.7%, mid-height gap 56.0% | west 42.7%, centre 58.0%, east 53.3%, mid-height gap 57.3% (gap regions filled to 60%) | floorplan check, R14e and R16e (base), R16b (LRP) |
+| utilization per channel, after the tree | at most 65% at final | west 53.4%, centre 57.2%, east 56.5%, gap 62.0% | west 50.0%, centre 62.8%, east 59.4%, gap 63.9% (66.7% with the regions filled to 70%, R15b) | floorplan check run by hand on `4_cts.odb`, R16e (base), R16b (LRP) |
+| core_clk setup at SS, placed, ideal clocks | none before the tree's repair | -90.3 ps (19 endpoints, MAC lane products) | +53.8 ps | placement logs, R16e (base), R16b (LRP) |
 | ready inputs | registers only, one gate | `lat_ready`, `sci_ready`: 2 endpoints, 1 gate each | same | synthesized netlists of commits b0a79b2 and c6719af |
-| core_clk register skew at SS, after the tree | under 80 ps (aim) | 65.4 ps | **89.7 ps** | clock report, R14e (base), R15b (LRP) |
-| clock-pin slew at TT, after the tree | at most 60 ps | 45.3 ps | 43.1 ps | clock report, R14e (base), R15b (LRP) |
-| SRAM clock advance at SS | 40 +- 12 ps (aim) | 31.8 to 44.7 ps | **27.5** to 45.1 ps | clock report, R14e (base), R15b (LRP) |
-| hold buffers, func + shift | under 1,500 (aim) | tree **2,322 + 178**, global-route repair 108: **2,608** (806 with the clock nets detoured, R15a) | tree **2,489 + 247 = 2,736** | clock report, R14e tree and R15c global route (base), R15b (LRP) |
-| core_clk setup at SS after the tree's repair | >= 0 | **-7.2 ps** (2 endpoints, `lat_ready` to the latents gate copies) | **-11.8 ps** (3 endpoints, `lat_ready` to the gate copies) | R14e (base), R15b (LRP) tree stage |
-| core_clk hold at FF after the tree's repair | >= 0 | +1.3 ps | +0.8 ps | R14e (base), R15b (LRP) tree stage |
-| global route | no overflow | clock nets routed first (R15c): 0 overflows after 20 overflow iterations (29.5 min); before repair, setup -369.8 ps at SS and hold -14.8 ps at FF (18 endpoints; -51.0 ps on 388 with the clock nets routed with the rest, R15a, and -109.1 ps on 1,278 on M4 to M7, R14e) | 0 overflows after 49 overflow iterations (3 h on one shared thread, R15b probe, clock on M6 and M7); on its parasitics before repair, setup -385.4 ps at SS and hold -81.1 ps at FF (710 endpoints) | R15c `make croute groute` (congestion map `doc/images/dimapur_ctx_congestion.png`), R15b probe |
-| timing after the repair on global routes | >= 0 | **setup -30.4 ps at SS** (8 endpoints, MAC lane products of lanes 19 and 6), hold +4.9 ps at FF; `lat_ready` met (R15a) | not run | R15c `make groute` |
+| core_clk register skew at SS, after the tree | under 80 ps (aim) | 65.4 ps | **124.1 ps** (89.6 ps at TT) | clock report, R16e (base), R16b (LRP) |
+| clock-pin slew at TT, after the tree | at most 60 ps | 45.3 ps | 47.5 ps | clock report, R16e (base), R16b (LRP) |
+| SRAM clock advance at SS | 40 +- 12 ps (aim) | 31.8 to 44.7 ps | 28.5 to 45.0 ps | clock report, R16e (base), R16b (LRP) |
+| hold buffers, func + shift | under 1,500 (aim) | tree **2,322 + 178 = 2,500** (port paths 1,277), global-route repair 108 (R16c; 806 with the clock nets detoured, R15a) | tree **2,703 + 133 = 2,836** (port paths 1,252), global-route repair 335 (R16c) | clock report, R16e (base), R16b (LRP); global-route logs |
+| core_clk setup at SS after the tree's repair | >= 0 | +3.7 ps (-7.2 ps, `lat_ready` to the latents gate copies, before the port buffers stood at their pins, R14e) | +4.7 ps (-25.7 ps before the port buffers stood at their pins, R16b) | R16e (both), R14e (base), R16b (LRP) tree stage |
+| core_clk hold at FF after the tree's repair | >= 0 | +1.3 ps | +2.9 ps (-3.8 ps on 1 endpoint, R16b) | R16e (both), R16b (LRP) tree stage |
+| global route | no overflow | clock nets routed first (R15c, repeated in R16c): 0 overflows after 20 overflow iterations (29.5 min); before repair, setup -369.8 ps at SS and hold -14.8 ps at FF (18 endpoints; -51.0 ps on 388 with the clock nets routed with the rest, R15a, and -109.1 ps on 1,278 on M4 to M7, R14e) | clock nets routed first (R16c, 1,971 nets, 0 violations, 21.7 min): 0 overflows after 37 overflow iterations (1 h 55 min on one shared thread); before repair, setup -324.0 ps at SS and hold -44.5 ps at FF (141 endpoints) | R15c and R16c `make croute groute` (congestion maps `doc/images/dimapur_ctx_congestion.png`, `doc/images/dimapur_ctx_lrp_congestion.png`) |
+| timing after the repair on global routes | >= 0 | **setup -30.4 ps at SS** (8 endpoints, MAC lane products of lanes 19 and 6), hold +4.9 ps at FF; `lat_ready` met (R15a) | **setup -31.8 ps at SS** (5 endpoints, `lat_ready` to the gate copies, port buffer not yet at its pin), hold -1.0 ps at FF (1 endpoint) | R15c and R16c `make groute` (base), R16c (LRP) |
+| detailed route | 0 violations | first pass, iterations 0 to 3: 63,515 / 24,386 / 22,127 / **9,714** violations (33.0, 34.3, 24.7, 22.4 min at 12 threads); with the clock wires kept, stopped after iteration 0 (DRT-0206, R16a) | not run | R16c `make route` (base) |
 | core_clk register skew at SS on the routed clock | under 80 ps (aim) | 77.5 ps (FF 44.8 ps); SRAM advance **29.7 to 59.3 ps** | not run | clock report on the R15c global-route database |
 | shared outline | identical | floorplans of both revisions compare equal (outline, 1,960 rows, 2,189 pins, 12 macros, 14,044 straps) | | `scripts/check_shared_outline.py` on the R14d floorplans |
 
@@ -138,62 +144,64 @@ Closed since run R11:
   R11 database;
 - the interface and specification documents rewritten as datasheets;
 - the cell limit stated as locked (P5);
-- the channel fill of both revisions at placement: every channel and the
-  gap under 65% (base at most 56.0%, R14e; LRP at most 60.8%, R15b);
+- the channel fill of both revisions at placement and after the tree:
+  every channel and the gap under 65% (base at most 56.0% placed and
+  62.0% after the tree, R16e; LRP at most 58.0% and 63.9%, with its gap
+  regions filled to 60%, R16b);
 - the LRP fill register beside the LRP output word in the gap of F, which
   took 256 wires out of the east channel (R15b: two-iteration global-route
   overflow 3,946 to 2,731, placed worst slack -308.7 to -163.6 ps);
 - the clock nets' detours in global routing (R15): the clock nets are
   routed globally and in detail before the other nets (`make croute`), and
   the repair on global routes times them on their extracted wires;
-- the clock-pin slew of the tree at TT (45.3 ps base, R14e; 43.1 ps LRP,
-  R15b; limit 60 ps) and the base revision's register skew (65.4 ps, aim
-  80 ps, R14e).
+- the clock-pin slew of the tree at TT (45.3 ps base, R16e; 47.5 ps LRP,
+  R16b; limit 60 ps) and the base revision's register skew (65.4 ps, aim
+  80 ps, R16e);
+- the ready inputs' port buffers stand at their pins (commit 1585ee0,
+  P3): after the tree `lat_ready` meets setup with 3.7 ps (base) and
+  4.7 ps (LRP) to spare (R16e), against -7.2 and -25.7 ps.
 
 Open:
 
-- global routing of the LRP revision with the present flow (its clock
-  nets are routed, R15c; the global-route stage had not finished), and its
-  repair; the LRP route needed 49 overflow iterations in the R15b probe,
-  against 20 for the base revision;
-- timing on the base revision's global routes after repair: setup misses
-  by 30.4 ps at SS on MAC lane product paths (8 endpoints), whose data
-  nets the router detours at the centre channel; 20 of the 1,857
-  pre-routed clock nets lost their wires in the repair's incremental route
-  and are routed again in detail; the SRAM clock advance on the routed
-  clock is 29.7 to 59.3 ps, outside 40 +- 12 ps (R15c);
-- the gap after the tree: the LRP revision's gap holds 66.7% of its row
-  area once the tree and its hold buffers are in (R15b), over the 65%
-  limit, and the base revision's 62.0% (R14e); in the LRP gaps the tree
-  put 135 um2 of clock buffers and 805 delay cells (82 um2); the final
-  databases add more;
-- detailed routing, the ECO stage, the final databases and sign-off of both
-  revisions in the new outline, from a clean checkout by `make signoff`
-  (P4); detailed routing took 3.5 to 3.9 hours in R09, and in R15a the
-  base revision's first three router iterations took 31.6, 36.4 and 22.8
-  minutes (34,899, 7,548 and 6,895 violations) before the run was stopped
-  for the clock-first flow; `signoff/pending` is empty because no sign-off
-  run has been made on the present design, not because it passes;
+- detailed routing of both revisions with the clock-first flow: with the
+  clock nets' wires kept, the router stopped after its first iteration
+  (connectivity error on clock nets whose registers the repair had
+  resized, R16a); with the wires removed and their guides kept (commit
+  6b8566e) the base revision's router left 63,515, 24,386, 22,127 and
+  9,714 violations after iterations 0 to 3 (R16c), about eight times
+  R09's, and its second pass was running at the stop; the clock nets'
+  guides come from a route that saw no other net, which is the first
+  suspect. The LRP revision's detailed route has not been run;
+- timing after the repair on global routes: setup misses by 30.4 ps at SS
+  on MAC lane product paths (base, 8 endpoints) and by 31.8 ps on
+  `lat_ready` to the gate copies (LRP, R16c, before the port buffers stood
+  at their pins); hold at FF misses by 1.0 ps on one LRP endpoint; the
+  SRAM clock advance on the base revision's routed clock is 29.7 to
+  59.3 ps, outside 40 +- 12 ps (R15c);
+- the channels after the tree keep little margin for the repairs to come:
+  the LRP gap holds 63.9% and its centre channel 62.8% (R16b), the base
+  gap 62.0% (R16e), against 65% at final;
+- the ECO stage, the final databases and sign-off of both revisions in the
+  new outline, from a clean checkout by `make signoff` (P4);
+  `signoff/pending` is empty because no sign-off run has been made on the
+  present design, not because it passes;
 - the clock tree's aims (P2, P6): the LRP revision's core_clk register
-  skew at SS is 89.7 ps against 80 ps and one of its SRAMs is advanced
-  27.5 ps, outside 40 +- 12 ps (R15b); the tree's hold buffers number
-  2,500 (base, R14e) and 2,736 (LRP, R15b) against 1,500, even with hold
-  repair free to use delay cells (4,056 and 4,608 in R13e), and the
-  repair on global routes adds 108 more in the base revision (R15c; 806
-  with the clock nets detoured, R15a);
-- timing after the tree's repair: `lat_ready` to the latents stage's
-  clock-gate copies misses setup by 7.2 ps (base, R14e) and 11.8 ps (LRP,
-  R15b), since the gate copies are clocked about 150 ps ahead of the
-  registers and the port buffer stands beside the queue, 135 um from the
-  pin; in the base revision the repair on global routes mends it (R15a);
+  skew at SS is 124.1 ps against 80 ps (R16b), set by gated groups of
+  eight registers that their gate drives without a buffer over long
+  wires; the tree's hold buffers number 2,500 (base, R16e) and 2,836
+  (LRP, R16b) against 1,500, about half of them on port paths, and the
+  repair on global routes adds 108 (base) and 335 (LRP, R16c);
 - the symbol-store checker runs in `make bench` and `make signoff`, not in
   the sign-off bench, since that bench may not reach inside the design;
 - CI time: the CI run at the landing of commit 00ad264 passed in 1,124 s,
-  under the 20-minute aim; on a clean clone of commit 3b885c3 with HOME
-  set to an empty folder and two global routes beside it `.ci/run` passed
-  in 1,271 s (26f73f8: 1,305 s). The flow part (synthesis 276 s, global placement with its
-  timing passes 813 s, then `--early` 164 s) is the critical path, so the
-  margin is small.
+  under the 20-minute aim, and the one at the landing of commit 908417f,
+  with the same parts, in 1,400 s, over it; on a clean clone of commit
+  3b885c3 with HOME set to an empty folder and two global routes beside it
+  `.ci/run` passed in 1,271 s (26f73f8: 1,305 s). The flow part
+  (synthesis 276 s, global placement with its timing passes 813 s, then
+  `--early` 164 s) is the critical path. More threads do not shorten the
+  global placement much: at three and at eight threads it gave the same
+  database in 1,188 and 1,087 s on a loaded machine (R16b).
 
 CI (`.ci/run`) runs the parts of `make test` side by side, each with its
 own log: the flow through global placement with the floorplan check in each
