@@ -246,8 +246,15 @@ the detailed route:
      3_place.odb and 4_cts.odb byte-identical to the R16d probe's, made at two threads
 
 The placed databases of the base revision equal R14e's in every figure but
-the two port buffers' places. This build is the start of the closing run
-of review row P4, and continues from its last stage.
+the two port buffers' places. ``make croute`` of the base revision then
+routed its 1,857 clock nets with no violation in 1,497.5 s (peak 20.1 GB),
+beside a CI run; the LRP revision's was running at the stop. This build is
+the start of the closing run of review row P4, and continues from its last
+stage.
+
+A clean clone of commit 4ac3e59 passed ``.ci/run`` with HOME set to an
+empty folder in 24 min 11 s of wall time, the flow part taking 1,449 s,
+with the base revision's clock routing running beside it.
 
 Hold buffers and the aim of 1,500
 =================================
