@@ -271,7 +271,8 @@ has not been made yet.
        1 h 54.5 min (R16c). A clean checkout of commit 1585ee0 ran
        ``make cts`` of both revisions (runs record R16e; base: synthesis
        235 s, floorplan 21 s, placement 1,015 s, tree 964 + 192 s, clock
-       routing 1,497 s); the closing run continues from its last stage.
+       routing 1,497 s; LRP clock routing 1,367 s); the closing run continues
+       from its last stage.
    * - P5
      - The README gave the cell limit as 1.5 x 66,000; the locked ``cells``
        is 94,000, and the size check allows 1.5 times that.

@@ -248,7 +248,8 @@ the detailed route:
 The placed databases of the base revision equal R14e's in every figure but
 the two port buffers' places. ``make croute`` of the base revision then
 routed its 1,857 clock nets with no violation in 1,497.5 s (peak 20.1 GB),
-beside a CI run; the LRP revision's was running at the stop. This build is
+beside a CI run, and the LRP revision's its 1,971 clock nets with no
+violation in 1,366.7 s (peak 21.2 GB). This build is
 the start of the closing run of review row P4, and continues from its last
 stage.
 

@@ -24,7 +24,7 @@ stops, but converges slowly: 9,714 violations after its first four
 iterations (R16c, against 1,161 in R09); its second pass was running when
 this was written. The ECO stage and sign-off of the new outline have not been run. A clean
 checkout of commit 1585ee0 has been built through the clock tree of both
-revisions and the base revision's clock routing (R16e).
+revisions and their clock routing (R16e).
 
 ![Placed base revision in the 1.5:1 outline: twelve SRAMs in six columns, logic in the west, centre and east channels and in the mid-height gap](doc/images/dimapur_ctx_place.png)
 
