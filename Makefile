@@ -71,10 +71,14 @@ $(KEY_DIR)/synth.key: FORCE
 	@test -f $(RTL_LIST) || { echo "missing $(RTL_LIST)"; exit 1; }
 	$(call stage_key,$(RTL_INPUTS) flow/config.mk,$(strip $(SYNTH_DONT_USE) $(VERILOG_DEFINES)))
 
+# The stock flow's rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets
+# without grouping them, so under a parallel make it ran Yosys twice at once
+# on the same files, and one CI run lost synthesis to that race. Its sub-make
+# runs serially (-j1); its steps follow each other anyway.
 $(NETLIST): $(KEY_DIR)/synth.key
 	@mkdir -p $(LOG_DIR)
 	$(ORFS) clean_synth > /dev/null
-	$(TIME) $(ORFS) synth 2>&1 | tee $(LOG_DIR)/1_synth.log
+	$(TIME) $(ORFS) -j1 synth 2>&1 | tee $(LOG_DIR)/1_synth.log
 	@test -s $@
 	cp $@ $(BUILD_DIR)/1_synth.v
 	@grep -E 'Chip area for top module|Number of cells' $(SYNTH_DIR)/reports/synth_stat.txt | tail -2
