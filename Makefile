@@ -171,7 +171,7 @@ LRP_JOBS      ?= 2
 EARLY_JOBS    ?= 4
 
 test-model:
-	python3 -m pytest -q tests/test_model.py tests/test_merge_spef.py
+	python3 -m pytest -q tests/test_model.py
 
 test-function: test-function-base test-function-lrp
 

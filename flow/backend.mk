@@ -5,7 +5,7 @@
 
 # Included by the top Makefile, after its stage keys and placement.
 
-.PHONY: cts croute groute route eco final gds
+.PHONY: cts groute route eco final gds
 
 KLAYOUT      ?= klayout
 PYTHON       ?= python3
@@ -69,24 +69,12 @@ check-clock: $(BUILD_DIR)/6_final.odb
 # Global and detailed routing
 # ------------------------------------------------------------------------------
 
-# The clock nets' routes, global routing with its repair, and detailed
-# routing, each a stage of its own, so that each starts again from the
-# database of the one before.
-CROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/clock_route.tcl flow/route_common.tcl $(SDC_FUNC)
-GROUTE_INPUTS := $(BUILD_DIR)/5_route_clock.odb $(FLOW_SCRIPTS) flow/route.tcl flow/route_common.tcl \
-                 flow/rc.tcl flow/merge_spef.py $(SDC_FUNC)
+# Global routing with its repair, and detailed routing, each a stage of its
+# own, so that detailed routing starts again from the saved global routes.
+GROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/route_common.tcl $(SDC_FUNC)
 ROUTE_INPUTS  := $(BUILD_DIR)/5_route_global.odb $(FLOW_SCRIPTS) flow/droute.tcl flow/route_common.tcl $(SDC_FUNC)
 
-$(KEY_DIR)/croute.key: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stage_key,$(CROUTE_INPUTS))
-
-$(BUILD_DIR)/5_route_clock.odb: $(KEY_DIR)/croute.key
-	@mkdir -p $(LOG_DIR)
-	rm -f $@
-	$(TIME) $(OPENROAD) flow/clock_route.tcl 2>&1 | tee $(LOG_DIR)/5_route_clock.log
-	@test -s $@
-
-$(KEY_DIR)/groute.key: $(BUILD_DIR)/5_route_clock.odb FORCE
+$(KEY_DIR)/groute.key: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call stage_key,$(GROUTE_INPUTS))
 
 $(BUILD_DIR)/5_route_global.odb: $(KEY_DIR)/groute.key
@@ -114,7 +102,6 @@ $(BUILD_DIR)/5_route.odb: $(KEY_DIR)/route.key
 	DROUTE_PASS=second $(TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 	@test -s $@
 
-croute: $(BUILD_DIR)/5_route_clock.odb
 groute: $(BUILD_DIR)/5_route_global.odb
 route: $(BUILD_DIR)/5_route.odb
 

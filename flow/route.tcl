@@ -4,9 +4,18 @@
 # flow/droute.tcl
 # ==============================================================================
 
-set route_input $::env(BUILD_DIR)/5_route_clock.odb
-set flow_dir    [file dirname [info script]]
-source $flow_dir/route_common.tcl
+set route_input $::env(BUILD_DIR)/4_cts.odb
+source [file dirname [info script]]/route_common.tcl
+
+# Every net, the clock nets too, is routed globally in one run. Routing the
+# clock nets alone first, globally and in detail, kept the tree's shape for
+# the repair (R15c, R16), but detailed routing then did worse on the same
+# placement: 63,515 / 24,386 / 22,127 / 9,714 violations after iterations
+# 0 to 3 with the clock nets on the guides of their own route (R16c),
+# 200,875 after iteration 0 with their wires kept (R16a), against 34,899 /
+# 7,548 / 6,895 after iterations 0 to 2 with every net routed together
+# (R15a). The violations lay in the densest places of the channels and the
+# mid-height gap, 3% of them on clock nets.
 
 # ------------------------------------------------------------------------------
 # Global routing
@@ -24,21 +33,21 @@ source $flow_dir/route_common.tcl
 # M7) and -87.3 ps on 913 (M5 to M7) to -51.0 ps on 388 (M6 to M7).
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# The clock nets are routed already (flow/clock_route.tcl), without the
-# tree's non-default rules; the router skips nets that have wires.
-set clock_routed {}
+# The tree builder gives its nets a double-spacing rule (588 of 2,508 clock
+# nets in R13e). Where a ruled net crosses a full routing cell, the router
+# takes the rule off that one net (GRT-0273) and starts a new round of
+# overflow iterations, one net at a time: in R13e neither revision's global
+# route had converged after 47 and 92 minutes. Without the rules, two
+# iterations took 82 s. The rules are taken off before routing; sign-off's
+# parasitics come from the routed wires either way.
+set ndr_nets 0
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-        lappend clock_routed $net
-    }
     if {[$net getNonDefaultRule] ne "NULL"} {
-        error "route.tcl: net [$net getName] still has a non-default rule"
+        $net setNonDefaultRule NULL
+        incr ndr_nets
     }
 }
-puts "Clock nets routed ahead: [llength $clock_routed]"
-if {![llength $clock_routed]} {
-    error "route.tcl: no routed clock net in $route_input"
-}
+puts "Clock-tree non-default rules taken off: $ndr_nets nets"
 
 # Capacity kept back on each layer. On an early placement all overflow lay
 # at the north end of the east channel, between the SRAM pins of columns E
@@ -133,65 +142,13 @@ save_image -width 800 \
     $build_dir/5_route_congestion.png
 
 # ------------------------------------------------------------------------------
-# Parasitics: global routes, and the clock nets' wires
-# ------------------------------------------------------------------------------
-
-# The global-route estimate leaves the routed clock nets without wire load,
-# so their extracted parasitics replace them (flow/merge_spef.py). Only
-# nets with wires are extracted, and those are the clock nets. Their cells
-# are held in place below, so that their wires stay; a clock net whose
-# wires the incremental route takes off anyway is counted and keeps its
-# global-route estimate.
-define_process_corner -ext_model_index 0 X
-source $flow_dir/rc.tcl
-set_cut_resistance
-
-proc route_parasitics {} {
-    global build_dir clock_routed flow_dir platform_dir
-    set kept 0
-    foreach net $clock_routed {
-        if {[$net getWire] ne "NULL"} {
-            incr kept
-        }
-    }
-    puts "Clock nets with wires: $kept of [llength $clock_routed]"
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/5_route_clock.spef
-    estimate_parasitics -global_routing -spef_file $build_dir/5_route_estimate.spef
-    foreach scene {slow fast} {
-        exec python3 $flow_dir/merge_spef.py $build_dir/5_route_estimate_${scene}.spef \
-            $build_dir/5_route_clock.spef $build_dir/5_route_parasitics_${scene}.spef >@ stdout
-        read_spef -corner $scene $build_dir/5_route_parasitics_${scene}.spef
-        file delete $build_dir/5_route_estimate_${scene}.spef
-    }
-}
-
-# ------------------------------------------------------------------------------
 # Repair on global routes
 # ------------------------------------------------------------------------------
 
 set hold_margin 5
 
-route_parasitics
+estimate_parasitics -global_routing
 report_stage 5_route_global
-
-# The repair may resize or move cells on the routed clock nets (R15c: 38
-# registers sized for setup, 55 cells moved). Their wires then miss those
-# pins, so every clock net is routed again in detail below, and the count
-# is printed. Marked dont_touch instead, the registers stopped the repair
-# (RSZ-3006: no buffer can be inserted before a dont_touch load, R16).
-proc clock_cell_signature {nets} {
-    set signature {}
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            dict set signature [$inst getName] \
-                [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        }
-    }
-    return $signature
-}
-set clock_cells_before [clock_cell_signature $clock_routed]
 
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
@@ -202,44 +159,11 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
 set_dont_use $hold_cells
 
-# The cells on routed clock nets stay in place, so that legalization leaves
-# those nets' wires as they are.
-set held {}
-foreach net $clock_routed {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-    }
-}
-puts "Cells held for legalization: [llength $held]"
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
 
-set resized 0
-set moved   0
-dict for {name value} [clock_cell_signature $clock_routed] {
-    if {![dict exists $clock_cells_before $name]} {
-        incr moved
-        continue
-    }
-    set before [dict get $clock_cells_before $name]
-    if {[lindex $before 0] ne [lindex $value 0]} {
-        incr resized
-    }
-    if {[lrange $before 1 end] ne [lrange $value 1 end]} {
-        incr moved
-    }
-}
-puts "Cells on routed clock nets resized in the repair: $resized, moved or added: $moved"
-
-route_parasitics
+estimate_parasitics -global_routing
 report_stage 5_route_repaired
 
 # ASAP7 gives no antenna rules, so this finds nothing to repair.
@@ -248,25 +172,6 @@ check_antennas -report_file $report_dir/5_route_antenna.rpt
 # ------------------------------------------------------------------------------
 # Repaired global routes
 # ------------------------------------------------------------------------------
-
-# The clock nets' wires served the global route, as obstructions, and the
-# repair, as parasitics. Detailed routing routes them again with the other
-# nets, along the guides of their own route (flow/clock_route.tcl). Kept as
-# wires, they no longer reached the pins of the cells that the repair had
-# resized or moved, and detailed routing stopped after its first iteration
-# with a connectivity error (DRT-0206) and 200,875 violations (R16a),
-# against 34,899 with every net routed together (R15a).
-set unwired 0
-foreach net $clock_routed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unwired
-    }
-    if {![llength [$net getGuides]]} {
-        error "route.tcl: clock net [$net getName] has no global-route guides"
-    }
-}
-puts "Clock nets left to detailed routing, on their own guides: $unwired"
 
 # The repaired global routes are the stage's database, so that detailed
 # routing (flow/droute.tcl) is a stage of its own and runs again alone.
