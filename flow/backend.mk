@@ -90,7 +90,7 @@ $(KEY_DIR)/droute.key: $(BUILD_DIR)/5_route_global.odb FORCE
 $(BUILD_DIR)/5_route_first.odb: $(KEY_DIR)/droute.key
 	@mkdir -p $(LOG_DIR)
 	rm -f $@
-	DROUTE_PASS=first $(TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOG_DIR)/5_route_first.log
+	DROUTE_PASS=first DROUTE_LOG=$(LOG_DIR)/5_route_first.log $(TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOG_DIR)/5_route_first.log
 	@test -s $@
 
 $(KEY_DIR)/route.key: $(BUILD_DIR)/5_route_first.odb FORCE
@@ -99,7 +99,7 @@ $(KEY_DIR)/route.key: $(BUILD_DIR)/5_route_first.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(KEY_DIR)/route.key
 	@mkdir -p $(LOG_DIR)
 	rm -f $@
-	DROUTE_PASS=second $(TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+	DROUTE_PASS=second DROUTE_LOG=$(LOG_DIR)/5_route.log $(TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 	@test -s $@
 
 groute: $(BUILD_DIR)/5_route_global.odb

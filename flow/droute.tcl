@@ -35,14 +35,53 @@ if {![grt::have_routes]} {
 # iterations in all and what remains is fixed on the routed database.
 set_thread_count 12
 
+# A pin left without an access point stops the router (DRT-1231). The
+# second pass of R17c stopped so after 11 minutes, on a register's D pin
+# of a net routed in the first pass. As in the ECO stage (flow/eco.tcl),
+# the wires of the nets named in the log are destroyed, their guides
+# kept, and the router runs again, at most three times; the pins come from
+# the stage's log (DROUTE_LOG), since the error's text is not returned.
+proc route_with_retries {args} {
+    global block
+    set attempt 1
+    while {[catch {detailed_route {*}$args} message]} {
+        puts "Detailed route stopped: $message"
+        set pins {}
+        if {[info exists ::env(DROUTE_LOG)] && [file exists $::env(DROUTE_LOG)]} {
+            set pins [regexp -all -inline {Pin (\S+) does not have access point} \
+                [exec tail -n 400 $::env(DROUTE_LOG)]]
+        }
+        if {$attempt > 3 || [llength $pins] == 0} {
+            error "droute.tcl: detailed routing failed: $message"
+        }
+        set nets {}
+        foreach {- pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                set iterm [$block findITerm [string map {\\ {}} $pin]]
+            }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "droute.tcl: pin $pin without access point not found"
+            }
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "Routing again, attempt [incr attempt], with the wires of [dict size $nets] nets destroyed: [dict keys $nets]"
+    }
+}
+
 if {$pass eq "first"} {
-    detailed_route -output_drc $report_dir/5_route_first_drc.rpt -verbose 1 -droute_end_iter 3
+    route_with_retries -output_drc $report_dir/5_route_first_drc.rpt -verbose 1 -droute_end_iter 3
     puts "Detailed route violations after the first pass: [drt::detailed_route_num_drvs]"
     write_db $build_dir/5_route_first.odb
     exit
 }
 
-detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1 -droute_end_iter 21
+route_with_retries -output_drc $report_dir/5_route_drc.rpt -verbose 1 -droute_end_iter 21
 set violations [drt::detailed_route_num_drvs]
 puts "Detailed route violations: $violations"
 
