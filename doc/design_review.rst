@@ -235,7 +235,12 @@ has not been made yet.
        small gated groups of eight registers whose gate drives them over
        long wires without a buffer (566 to 623 ps within one group), and
        2,836 hold buffers, 1,209 of them on port paths (runs record R16).
-       The LRP skew and both hold-buffer counts are open.
+       With every net in one global route again (commit c06f5e4, runs
+       record R17c) the base revision's repair added 97 hold buffers, and
+       the LRP revision's repair on global routes left hold at FF at
+       -36.2 ps (before it: -104.3 ps on 1,344 endpoints, from the clock
+       nets' detours). The LRP skew, both hold-buffer counts and the LRP
+       hold after global routing are open.
    * - P3
      - ``lat_ready`` and ``sci_ready`` fed the sequencer through logic, and
        their port paths met setup at SS only after threshold swaps.
@@ -271,8 +276,15 @@ has not been made yet.
        1 h 54.5 min (R16c). A clean checkout of commit 1585ee0 ran
        ``make cts`` of both revisions (runs record R16e; base: synthesis
        235 s, floorplan 21 s, placement 1,015 s, tree 964 + 192 s, clock
-       routing 1,497 s; LRP clock routing 1,367 s); the closing run continues
-       from its last stage.
+       routing 1,497 s; LRP clock routing 1,367 s). With the flow of
+       commit c06f5e4, which routes every net globally in one run, the
+       same build continued (runs record R17c): base global routing with
+       its repair 3,386 s, first detailed-routing pass 5,882 s (700
+       violations after iteration 3); LRP global routing 1 h 51.7 min
+       before its repair. The base revision's second pass stopped on a pin
+       without access point (DRT-1231); after commit b5112f0 it was run
+       again from the kept first pass, whose stage key was recomputed by
+       hand, which this row does not allow in the closing run.
    * - P5
      - The README gave the cell limit as 1.5 x 66,000; the locked ``cells``
        is 94,000, and the size check allows 1.5 times that.

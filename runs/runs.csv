@@ -51,3 +51,8 @@ r16c-droute,2026-12-27,6b8566e,droute,,,,,,,9714,,,base detailed route first pas
 r16c-croute-lrp,2026-12-27,6b8566e,croute,,,,,,,0,,,LRP clock nets routed first on the r16b tree: 1971 nets and 0 violations in 21.7 min at 12 threads
 r16c-groute-lrp,2026-12-27,6b8566e,groute,-31.8,-127.6,89.3,1919.6,-1.0,0,,,,LRP: 0 overflows after 37 iterations (1 h 55 min on a shared thread); before repair setup -324.0 and hold -44.5 ps on 141 endpoints; 1171 slew and 335 hold buffers; worst path lat_ready to the gate copies; stage 147 min
 r16e-cts,2026-12-27,1585ee0,cts,3.7,0.0,163.8,2005.3,1.3,,,,,clean checkout with an empty build folder: base synthesis 235 s / floorplan 21 s / placement 1015 s / tree 964+192 s; gap 62.0% after the tree; skew 65.4 ps SS; 2500 hold buffers (port 1277); lat_ready met with its port buffer at the pin
+r17a-ci,2026-12-27,0f9f395,ci,,,,,,,,,,CI of 0f9f395 failed in synthesis: the stock flow's ungrouped rule for 1_2_yosys.v and 1_2_yosys.sdc ran two Yosys at once under make -j 3 (reproduced in a clone); fixed by commit 677692b (-j1)
+r17d-ci,2026-12-27,c06f5e4,ci,,,,,,,,,,.ci/run on a clean clone with HOME empty and two global routes beside it: passed in 1173 s (flow 1173 s; function 411 s)
+r17c-groute,2026-12-27,c06f5e4,groute,-32.0,-74.0,162.4,2009.5,3.4,0,,,,clean build of R16e continued with one global route of every net: 0 overflows after 20 iterations (27.7 min); before repair -274.7 / -48.6 ps (503 hold endpoints); 612 slew and 97 hold buffers; stage 56.4 min
+r17c-droute-first,2026-12-27,c06f5e4,droute,,,,,,,700,,,base first pass: 35381 / 7472 / 6435 / 700 violations after iterations 0 to 3 (28.4 / 31.9 / 19.9 / 10.5 min at 12 threads); stage 5882 s; peak 34.1 GB
+r17c-droute-second-a,2026-12-27,c06f5e4,droute,,,,,,,,,,base second pass stopped after 11 min in its iteration 0 with DRT-1231 (a register D pin without access point); fixed by commit b5112f0

@@ -18,13 +18,14 @@ since been reopened for the 1.5:1 aspect, and the ready inputs and the
 latents output stage have changed in the RTL. In the present outline
 (1.47:1, with a 23.16 um mid-height gap, run R14) both revisions are placed
 and have a clock tree with every channel and the gap under the 65% limit
-(R16b, R16e). Both are globally routed with their repair, their clock nets
-routed first (R16c). Detailed routing of the base revision no longer
-stops, but converges slowly: 9,714 violations after its first four
-iterations (R16c, against 1,161 in R09); its second pass was running when
-this was written. The ECO stage and sign-off of the new outline have not been run. A clean
-checkout of commit 1585ee0 has been built through the clock tree of both
-revisions and their clock routing (R16e).
+(R16b, R16e). A clean checkout of commit 1585ee0, continued with the flow
+of commit c06f5e4, has both revisions globally routed with their repair,
+every net in one global route (R17c). The base revision's detailed
+routing left 700 violations after its first four iterations (R17c,
+against 1,161 in R09); its second pass was running when this was written
+(see Status). The LRP revision misses hold at FF after its repair on
+global routes (R17c). The ECO stage and sign-off of the new outline have
+not been run.
 
 ![Placed base revision in the 1.5:1 outline: twelve SRAMs in six columns, logic in the west, centre and east channels and in the mid-height gap](doc/images/dimapur_ctx_place.png)
 
@@ -45,9 +46,11 @@ commits named in each run (R14e: 26f73f8 for placement, 82b4ba8 for the
 clock tree; R15a: 8d2618e for global routing of the base revision; R15c:
 3b885c3 for the clock nets' routes and the base revision's global routing;
 R16b: 85ff969 for the LRP revision's placement and tree; R16c: 6b8566e
-for global and detailed routing of both revisions; R16d: the LRP probe
+for the clock-first flow's global and detailed routing; R16d: the LRP probe
 of the port-buffer placement of commit 1585ee0; R16e: a clean checkout
-of commit 1585ee0 through the clock tree of both revisions).
+of commit 1585ee0 through the clock tree of both revisions; R17c: that
+checkout continued with the flow of commits c06f5e4 and b5112f0, global
+routing of both revisions and detailed routing of the base revision).
 
 | Target | Limit | Base | LRP | Run |
 |---|---|---|---|---|
@@ -66,13 +69,13 @@ of commit 1585ee0 through the clock tree of both revisions).
 | core_clk register skew at SS, after the tree | under 80 ps (aim) | 65.4 ps | **124.1 ps** (89.6 ps at TT) | clock report, R16e (base), R16b (LRP) |
 | clock-pin slew at TT, after the tree | at most 60 ps | 45.3 ps | 47.5 ps | clock report, R16e (base), R16b (LRP) |
 | SRAM clock advance at SS | 40 +- 12 ps (aim) | 31.8 to 44.7 ps | 28.5 to 45.0 ps | clock report, R16e (base), R16b (LRP) |
-| hold buffers, func + shift | under 1,500 (aim) | tree **2,322 + 178 = 2,500** (port paths 1,277), global-route repair 108 (R16c; 806 with the clock nets detoured, R15a) | tree **2,703 + 133 = 2,836** (port paths 1,252), global-route repair 335 (R16c) | clock report, R16e (base), R16b (LRP); global-route logs |
+| hold buffers, func + shift | under 1,500 (aim) | tree **2,322 + 178 = 2,500** (port paths 1,277), global-route repair 97 (R17c; 108 with the clock nets routed first, R16c; 806 with the R14e tree, R15a) | tree **2,703 + 133 = 2,836** (port paths 1,252); the global-route repair did not meet hold (R17c) | clock report, R16e (base), R16b (LRP); global-route logs |
 | core_clk setup at SS after the tree's repair | >= 0 | +3.7 ps (-7.2 ps, `lat_ready` to the latents gate copies, before the port buffers stood at their pins, R14e) | +4.7 ps (-25.7 ps before the port buffers stood at their pins, R16b) | R16e (both), R14e (base), R16b (LRP) tree stage |
 | core_clk hold at FF after the tree's repair | >= 0 | +1.3 ps | +2.9 ps (-3.8 ps on 1 endpoint, R16b) | R16e (both), R16b (LRP) tree stage |
-| global route | no overflow | clock nets routed first (R15c, repeated in R16c): 0 overflows after 20 overflow iterations (29.5 min); before repair, setup -369.8 ps at SS and hold -14.8 ps at FF (18 endpoints; -51.0 ps on 388 with the clock nets routed with the rest, R15a, and -109.1 ps on 1,278 on M4 to M7, R14e) | clock nets routed first (R16c, 1,971 nets, 0 violations, 21.7 min): 0 overflows after 37 overflow iterations (1 h 55 min on one shared thread); before repair, setup -324.0 ps at SS and hold -44.5 ps at FF (141 endpoints) | R15c and R16c `make croute groute` (congestion maps `doc/images/dimapur_ctx_congestion.png`, `doc/images/dimapur_ctx_lrp_congestion.png`) |
-| timing after the repair on global routes | >= 0 | **setup -30.4 ps at SS** (8 endpoints, MAC lane products of lanes 19 and 6), hold +4.9 ps at FF; `lat_ready` met (R15a) | **setup -31.8 ps at SS** (5 endpoints, `lat_ready` to the gate copies, port buffer not yet at its pin), hold -1.0 ps at FF (1 endpoint) | R15c and R16c `make groute` (base), R16c (LRP) |
-| detailed route | 0 violations | first pass, iterations 0 to 3: 63,515 / 24,386 / 22,127 / **9,714** violations (33.0, 34.3, 24.7, 22.4 min at 12 threads); with the clock wires kept, stopped after iteration 0 (DRT-0206, R16a) | not run | R16c `make route` (base) |
-| core_clk register skew at SS on the routed clock | under 80 ps (aim) | 77.5 ps (FF 44.8 ps); SRAM advance **29.7 to 59.3 ps** | not run | clock report on the R15c global-route database |
+| global route | no overflow | every net in one route (R17c): 0 overflows after 20 overflow iterations (27.7 min); before repair, setup -274.7 ps at SS and hold -48.6 ps at FF (503 endpoints) | every net in one route (R17c): 0 overflows after 38 overflow iterations (1 h 52 min on one thread); before repair, setup -336.3 ps at SS and hold -104.3 ps at FF (1,344 endpoints; -44.5 ps on 141 with the clock nets routed first, R16c) | R17c `make groute` (congestion maps `doc/images/r17c_base_congestion.png`, `doc/images/r17c_lrp_congestion.png`) |
+| timing after the repair on global routes | >= 0 | **setup -32.0 ps at SS** (3 endpoints: MAC lane 6 products, `scan_in[0]` to a hyperprior write register), hold +3.4 ps at FF | setup +6.1 ps at SS before the hold repair; **hold -36.2 ps at FF** after it (RSZ-0064, TNS -2,020 ps); the stage's last incremental route had not ended | R17c `make groute` |
+| detailed route | 0 violations | first pass, iterations 0 to 3: 35,381 / 7,472 / 6,435 / **700** violations (28.4, 31.9, 19.9, 10.5 min at 12 threads; 9,714 with the clock-first flow, R16c); second pass: see Status | not run | R17c `make route` (base) |
+| core_clk register skew at SS on the routed clock | under 80 ps (aim) | not measured on the R17c routes (77.5 ps and SRAM advance 29.7 to 59.3 ps on the clock-first routes of R15c) | not run | clock report on the R15c global-route database |
 | shared outline | identical | floorplans of both revisions compare equal (outline, 1,960 rows, 2,189 pins, 12 macros, 14,044 straps) | | `scripts/check_shared_outline.py` on the R14d floorplans |
 
 Not yet measured in the new outline: detailed routing, the ECO stage, every sign-off check after placement, power, IR
@@ -95,10 +98,10 @@ files; each stage runs again only when its inputs' content changes.
 
 | Command | What it does |
 |---|---|
-| `make -k -j5 test` | the test command of CI, which `.ci/run` runs as separate parts side by side: model tests and the SPEF merge tests (`tests/test_merge_spef.py`), `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through global placement with the floorplan check in each mode, and `signoff run --early` |
+| `make -k -j5 test` | the test command of CI, which `.ci/run` runs as separate parts side by side: model tests, `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through global placement with the floorplan check in each mode, and `signoff run --early` |
 | `make synth floorplan place` | the flow stages up to placement, base revision |
 | `make lrp-place` | the same stages for the LRP revision, in `build/dimapur_ctx_lrp` |
-| `make cts croute groute route eco final` | clock tree with scan regrouping and the clock report; the clock nets routed globally and in detail ahead of the rest (`5_route_clock.odb`); global routing with its repair on global-route parasitics and the clock nets' extracted ones (`5_route_global.odb`); detailed routing in two saved passes (`5_route_first.odb`, `5_route.odb`); the ECO on the routed database; fill, final database, GDS and the hand-off views |
+| `make cts groute route eco final` | clock tree with scan regrouping and the clock report; global routing of every net with its repair on global-route parasitics (`5_route_global.odb`); detailed routing in two saved passes (`5_route_first.odb`, `5_route.odb`); the ECO on the routed database; fill, final database, GDS and the hand-off views |
 | `make views` | LEF abstract, Liberty at SS, TT and FF (one corner a session), mode SDCs, netlist, SPEF and GDS in `build/<revision>/views` |
 | `make signoff` | both revisions, one after the other: every stage to GDS and views, the project's own checks and the full `signoff run`; then the shared-outline check |
 | `make bench` | the testbench on the RTL of both revisions, with the symbol-store checker at the plane pins |
@@ -151,9 +154,13 @@ Closed since run R11:
 - the LRP fill register beside the LRP output word in the gap of F, which
   took 256 wires out of the east channel (R15b: two-iteration global-route
   overflow 3,946 to 2,731, placed worst slack -308.7 to -163.6 ps);
-- the clock nets' detours in global routing (R15): the clock nets are
-  routed globally and in detail before the other nets (`make croute`), and
-  the repair on global routes times them on their extracted wires;
+- the synthesis race that failed the CI run of commit 0f9f395: the stock
+  flow's sub-make ran two Yosys at once under CI's parallel make; it runs
+  serially since commit 677692b (R17a);
+- the detailed-routing convergence of the base revision: with every net
+  in one global route again (commit c06f5e4; the clock-first flow of R16
+  is removed), its first pass left 700 violations after iteration 3,
+  against 9,714 with the clock-first flow (R16c) and 1,161 in R09 (R17c);
 - the clock-pin slew of the tree at TT (45.3 ps base, R16e; 47.5 ps LRP,
   R16b; limit 60 ps) and the base revision's register skew (65.4 ps, aim
   80 ps, R16e);
@@ -163,21 +170,19 @@ Closed since run R11:
 
 Open:
 
-- detailed routing of both revisions with the clock-first flow: with the
-  clock nets' wires kept, the router stopped after its first iteration
-  (connectivity error on clock nets whose registers the repair had
-  resized, R16a); with the wires removed and their guides kept (commit
-  6b8566e) the base revision's router left 63,515, 24,386, 22,127 and
-  9,714 violations after iterations 0 to 3 (R16c), about eight times
-  R09's, and its second pass was running at the stop; the clock nets'
-  guides come from a route that saw no other net, which is the first
-  suspect. The LRP revision's detailed route has not been run;
-- timing after the repair on global routes: setup misses by 30.4 ps at SS
-  on MAC lane product paths (base, 8 endpoints) and by 31.8 ps on
-  `lat_ready` to the gate copies (LRP, R16c, before the port buffers stood
-  at their pins); hold at FF misses by 1.0 ps on one LRP endpoint; the
-  SRAM clock advance on the base revision's routed clock is 29.7 to
-  59.3 ps, outside 40 +- 12 ps (R15c);
+- detailed routing: the base revision's second pass (commit b5112f0,
+  which reroutes a net whose pin lost its access point, DRT-1231) was
+  running when this was written; the LRP revision's has not been run;
+- the clock nets' detours in one global route: hold at FF before the
+  repair on global routes misses by 48.6 ps on 503 endpoints (base) and
+  104.3 ps on 1,344 (LRP, R17c); the clock-first flow, which avoided them
+  (R15c, R16c), is removed for its detailed routing; the LRP revision's
+  hold after its repair is in runs record R17c;
+- timing after the repair on global routes: setup misses by 32.0 ps at SS
+  on MAC lane 6 product paths and by 17.4 ps on `scan_in[0]` to a
+  hyperprior write register (base, 3 endpoints, R17c); the SRAM clock
+  advance on the routed clock was 29.7 to 59.3 ps in R15c, outside
+  40 +- 12 ps, and has not been measured on the R17c routes;
 - the channels after the tree keep little margin for the repairs to come:
   the LRP gap holds 63.9% and its centre channel 62.8% (R16b), the base
   gap 62.0% (R16e), against 65% at final;
@@ -190,18 +195,15 @@ Open:
   eight registers that their gate drives without a buffer over long
   wires; the tree's hold buffers number 2,500 (base, R16e) and 2,836
   (LRP, R16b) against 1,500, about half of them on port paths, and the
-  repair on global routes adds 108 (base) and 335 (LRP, R16c);
+  repair on global routes adds 97 (base, R17c);
 - the symbol-store checker runs in `make bench` and `make signoff`, not in
   the sign-off bench, since that bench may not reach inside the design;
-- CI time: the CI run at the landing of commit 00ad264 passed in 1,124 s,
-  under the 20-minute aim, and the one at the landing of commit 908417f,
-  with the same parts, in 1,400 s, over it; on a clean clone of commit
-  3b885c3 with HOME set to an empty folder and two global routes beside it
-  `.ci/run` passed in 1,271 s (26f73f8: 1,305 s). The flow part
-  (synthesis 276 s, global placement with its timing passes 813 s, then
-  `--early` 164 s) is the critical path. More threads do not shorten the
-  global placement much: at three and at eight threads it gave the same
-  database in 1,188 and 1,087 s on a loaded machine (R16b).
+- CI time: on a clean clone of commit c06f5e4 with HOME set to an empty
+  folder and two global routes beside it, `.ci/run` passed in 1,173 s,
+  under the 20-minute aim (R17d); earlier landings took 1,124 s (00ad264)
+  and 1,400 s (908417f), so the margin is small. The flow part
+  (synthesis about 240 s, global placement with its timing passes about
+  800 s, then `--early`) is the critical path.
 
 CI (`.ci/run`) runs the parts of `make test` side by side, each with its
 own log: the flow through global placement with the floorplan check in each
@@ -212,5 +214,9 @@ The figures above come from the runs named in each row: R14 to R14e for
 the outline, the base placement and clock tree (flow of commits 82b4ba8 to
 26f73f8), R15a to R15c for global routing and the LRP placement and tree
 (flow of commits 8d2618e to 3b885c3, `runs/r15_clock_detours_lrp_fill.rst`),
+R16 for the clock-first flow's routing and the clean build through the tree
+(flow of commits 85ff969 to 1585ee0, `runs/r16_clock_wires_lrp_gap.rst`),
+R17 for one global route of every net and the base revision's detailed
+routing (flow of commits c06f5e4 and b5112f0, `runs/r17_one_global_route.rst`),
 the sign-off runs of the RTL of commit c6719af, and R11 (flow of commit
 2d883a6) where the text says so.
