@@ -83,23 +83,14 @@ $(BUILD_DIR)/5_route_global.odb: $(KEY_DIR)/groute.key
 	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route_global.log
 	@test -s $@
 
-# Detailed routing in two passes, each a stage (flow/droute.tcl)
-$(KEY_DIR)/droute.key: $(BUILD_DIR)/5_route_global.odb FORCE
+# Detailed routing, in one call of the router (flow/droute.tcl)
+$(KEY_DIR)/route.key: $(BUILD_DIR)/5_route_global.odb FORCE
 	$(call stage_key,$(ROUTE_INPUTS))
-
-$(BUILD_DIR)/5_route_first.odb: $(KEY_DIR)/droute.key
-	@mkdir -p $(LOG_DIR)
-	rm -f $@
-	DROUTE_PASS=first DROUTE_LOG=$(LOG_DIR)/5_route_first.log $(TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOG_DIR)/5_route_first.log
-	@test -s $@
-
-$(KEY_DIR)/route.key: $(BUILD_DIR)/5_route_first.odb FORCE
-	$(call stage_key,$(BUILD_DIR)/5_route_first.odb $(FLOW_SCRIPTS) flow/droute.tcl flow/route_common.tcl $(SDC_FUNC))
 
 $(BUILD_DIR)/5_route.odb: $(KEY_DIR)/route.key
 	@mkdir -p $(LOG_DIR)
 	rm -f $@
-	DROUTE_PASS=second DROUTE_LOG=$(LOG_DIR)/5_route.log $(TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+	DROUTE_LOG=$(LOG_DIR)/5_route.log $(TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 	@test -s $@
 
 groute: $(BUILD_DIR)/5_route_global.odb

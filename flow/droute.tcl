@@ -1,24 +1,18 @@
 # ==============================================================================
 # droute.tcl
-# Detailed routing of the repaired global routes, in two passes, and timing
-# on extracted parasitics
+# Detailed routing of the repaired global routes, in one call of the
+# router, and timing on extracted parasitics
 # ==============================================================================
 
-# The first pass runs the router's first three iterations, which took 1.8 of
-# its 3.9 hours in R09, and saves the database. The second continues from
-# those wires, which the router keeps, to the end. Each pass is a stage of
-# its own, so that a run cut short keeps what the first pass gave. A second
-# call of the router works through every region again: on the routed R11
-# database its first two iterations took 39 and 34 minutes for some 100
-# changed nets, so the split costs about that much over one call.
-set pass [expr {[info exists ::env(DROUTE_PASS)] ? $::env(DROUTE_PASS) : "second"}]
-if {$pass eq "first"} {
-    set route_input $::env(BUILD_DIR)/5_route_global.odb
-} elseif {$pass eq "second"} {
-    set route_input $::env(BUILD_DIR)/5_route_first.odb
-} else {
-    error "DROUTE_PASS $pass is neither first nor second"
-}
+# The router runs once, from the global routes to its last iteration. Split
+# in two calls (R16, R17c), the second call started again from a full first
+# iteration over every region (20.8 minutes with 700 violations left by the
+# first call) and computed pin access again with the first call's wires in
+# place: three of its four starts stopped on a pin without an access point
+# (DRT-1231), and after nearly two hours it held 1,582 violations against the
+# first call's 700 (runs record R17c). In one call, as in R09 (3.9 h), the
+# late iterations work only where violations are left.
+set route_input $::env(BUILD_DIR)/5_route_global.odb
 source [file dirname [info script]]/route_common.tcl
 
 if {![grt::have_routes]} {
@@ -36,8 +30,8 @@ if {![grt::have_routes]} {
 set_thread_count 12
 
 # A pin left without an access point stops the router (DRT-1231). The
-# second pass of R17c stopped so after 11 minutes, on a register's D pin
-# of a net routed in the first pass. As in the ECO stage (flow/eco.tcl),
+# second call of R17c stopped so after 11 minutes, on a register's D pin
+# of a net routed in the first call. As in the ECO stage (flow/eco.tcl),
 # the wires of the nets named in the log are destroyed, their guides
 # kept, and the router runs again, at most three times; the pins come from
 # the stage's log (DROUTE_LOG), since the error's text is not returned.
@@ -74,14 +68,7 @@ proc route_with_retries {args} {
     }
 }
 
-if {$pass eq "first"} {
-    route_with_retries -output_drc $report_dir/5_route_first_drc.rpt -verbose 1 -droute_end_iter 3
-    puts "Detailed route violations after the first pass: [drt::detailed_route_num_drvs]"
-    write_db $build_dir/5_route_first.odb
-    exit
-}
-
-route_with_retries -output_drc $report_dir/5_route_drc.rpt -verbose 1 -droute_end_iter 21
+route_with_retries -output_drc $report_dir/5_route_drc.rpt -verbose 1 -droute_end_iter 24
 set violations [drt::detailed_route_num_drvs]
 puts "Detailed route violations: $violations"
 
