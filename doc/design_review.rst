@@ -284,7 +284,9 @@ has not been made yet.
        before its repair. The base revision's second pass stopped on a pin
        without access point (DRT-1231); after commit b5112f0 it was run
        again from the kept first pass, whose stage key was recomputed by
-       hand, which this row does not allow in the closing run.
+       hand, which this row does not allow in the closing run. It stopped
+       twice more and had not ended after nearly two hours; commit cba1358
+       routes in one call of the router again (not yet run).
    * - P5
      - The README gave the cell limit as 1.5 x 66,000; the locked ``cells``
        is 94,000, and the size check allows 1.5 times that.

@@ -263,3 +263,42 @@ LRP congestion by column (mean / peak, %):
 The congestion maps of both revisions are in
 ``doc/images/r17c_base_congestion.png`` and
 ``doc/images/r17c_lrp_congestion.png``.
+
+The second pass after commit b5112f0 (attempt numbers are the stage's own):
+
+.. code-block:: text
+
+   R17c base, second pass from 5_route_first.odb (700 violations)
+   attempt 1   iteration 0, 11 min in: DRT-1231 on u_latent_update/g_mean[7].entry[208] D
+   attempt 2   pin access again (5 min); iteration 0, 13 min in: DRT-1231 on
+               u_weight_fetch/g_bank_word[0].word[105] SE
+   attempt 3   iteration 0: 968 violations (20.8 min); iteration 1: 922 (20.6 min);
+               iteration 2, 7 min in: DRT-1231 on the SRAM pin u_slice_plane0/u_ram/wd_in[218]
+   attempt 4   iteration 0: 1,582 violations (19.9 min); iteration 1 running when the
+               session stopped, nearly two hours after the pass started
+
+Each start of the router on the first pass's wires computes pin access
+again and runs a full iteration over every region, whatever is left to
+mend; three of four starts met a pin without an access point, each on a
+different net, and violations rose from 700 to 1,582. Commit cba1358
+returns to one call of the router from the global routes to its 24th
+iteration, as in R09, where the late iterations work only where
+violations are left. That form has not been run in the new outline; it
+needs about four hours at twelve threads, with nothing else of that size
+beside it (peak 34.8 GB here).
+
+The router's single-step commands (``detailed_route -single_step_dr``,
+``drt::detailed_route_step_drt``, ``drt::step_end``) were found in the
+installed OpenROAD and not tried; they might let a saved database resume
+at a late iteration's settings.
+
+Open after R17
+==============
+
+- A detailed route of either revision to its end, in one call (commit
+  cba1358).
+- The LRP revision's hold after one global route (above), and its
+  global-route stage, which had not ended at the stop.
+- The ECO stage, final databases and sign-off of both revisions in the new
+  outline; the closing clean run of review row P4, which the hand step
+  above and the flow changes of this session leave to be made again.

@@ -22,8 +22,8 @@ and have a clock tree with every channel and the gap under the 65% limit
 of commit c06f5e4, has both revisions globally routed with their repair,
 every net in one global route (R17c). The base revision's detailed
 routing left 700 violations after its first four iterations (R17c,
-against 1,161 in R09); its second pass was running when this was written
-(see Status). The LRP revision misses hold at FF after its repair on
+against 1,161 in R09); a second call of the router did not finish (see
+Status). The LRP revision misses hold at FF after its repair on
 global routes (R17c). The ECO stage and sign-off of the new outline have
 not been run.
 
@@ -74,7 +74,7 @@ routing of both revisions and detailed routing of the base revision).
 | core_clk hold at FF after the tree's repair | >= 0 | +1.3 ps | +2.9 ps (-3.8 ps on 1 endpoint, R16b) | R16e (both), R16b (LRP) tree stage |
 | global route | no overflow | every net in one route (R17c): 0 overflows after 20 overflow iterations (27.7 min); before repair, setup -274.7 ps at SS and hold -48.6 ps at FF (503 endpoints) | every net in one route (R17c): 0 overflows after 38 overflow iterations (1 h 52 min on one thread); before repair, setup -336.3 ps at SS and hold -104.3 ps at FF (1,344 endpoints; -44.5 ps on 141 with the clock nets routed first, R16c) | R17c `make groute` (congestion maps `doc/images/r17c_base_congestion.png`, `doc/images/r17c_lrp_congestion.png`) |
 | timing after the repair on global routes | >= 0 | **setup -32.0 ps at SS** (3 endpoints: MAC lane 6 products, `scan_in[0]` to a hyperprior write register), hold +3.4 ps at FF | setup +6.1 ps at SS before the hold repair; **hold -36.2 ps at FF** after it (RSZ-0064, TNS -2,020 ps); the stage's last incremental route had not ended | R17c `make groute` |
-| detailed route | 0 violations | first pass, iterations 0 to 3: 35,381 / 7,472 / 6,435 / **700** violations (28.4, 31.9, 19.9, 10.5 min at 12 threads; 9,714 with the clock-first flow, R16c); second pass: see Status | not run | R17c `make route` (base) |
+| detailed route | 0 violations | first pass, iterations 0 to 3: 35,381 / 7,472 / 6,435 / **700** violations (28.4, 31.9, 19.9, 10.5 min at 12 threads; 9,714 with the clock-first flow, R16c); second call: stopped three times on DRT-1231, 1,582 violations after nearly two hours, stopped with the session (see Status) | not run | R17c `make route` (base) |
 | core_clk register skew at SS on the routed clock | under 80 ps (aim) | not measured on the R17c routes (77.5 ps and SRAM advance 29.7 to 59.3 ps on the clock-first routes of R15c) | not run | clock report on the R15c global-route database |
 | shared outline | identical | floorplans of both revisions compare equal (outline, 1,960 rows, 2,189 pins, 12 macros, 14,044 straps) | | `scripts/check_shared_outline.py` on the R14d floorplans |
 
@@ -101,7 +101,7 @@ files; each stage runs again only when its inputs' content changes.
 | `make -k -j5 test` | the test command of CI, which `.ci/run` runs as separate parts side by side: model tests, `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through global placement with the floorplan check in each mode, and `signoff run --early` |
 | `make synth floorplan place` | the flow stages up to placement, base revision |
 | `make lrp-place` | the same stages for the LRP revision, in `build/dimapur_ctx_lrp` |
-| `make cts groute route eco final` | clock tree with scan regrouping and the clock report; global routing of every net with its repair on global-route parasitics (`5_route_global.odb`); detailed routing in two saved passes (`5_route_first.odb`, `5_route.odb`); the ECO on the routed database; fill, final database, GDS and the hand-off views |
+| `make cts groute route eco final` | clock tree with scan regrouping and the clock report; global routing of every net with its repair on global-route parasitics (`5_route_global.odb`); detailed routing in one call of the router (`5_route.odb`); the ECO on the routed database; fill, final database, GDS and the hand-off views |
 | `make views` | LEF abstract, Liberty at SS, TT and FF (one corner a session), mode SDCs, netlist, SPEF and GDS in `build/<revision>/views` |
 | `make signoff` | both revisions, one after the other: every stage to GDS and views, the project's own checks and the full `signoff run`; then the shared-outline check |
 | `make bench` | the testbench on the RTL of both revisions, with the symbol-store checker at the plane pins |
@@ -170,9 +170,13 @@ Closed since run R11:
 
 Open:
 
-- detailed routing: the base revision's second pass (commit b5112f0,
-  which reroutes a net whose pin lost its access point, DRT-1231) was
-  running when this was written; the LRP revision's has not been run;
+- detailed routing: in the flow of commits c06f5e4 and b5112f0 the base
+  revision's second call of the router (after the first pass's 700
+  violations) stopped three times on a pin without an access point
+  (DRT-1231) and held 1,582 violations after nearly two hours; it was
+  stopped with the session (R17c). Commit cba1358 routes in one call
+  again, as in R09 (3.9 h); that form has not been run in the new
+  outline. The LRP revision's detailed route has not been run;
 - the clock nets' detours in one global route: hold at FF before the
   repair on global routes misses by 48.6 ps on 503 endpoints (base) and
   104.3 ps on 1,344 (LRP, R17c); the clock-first flow, which avoided them
