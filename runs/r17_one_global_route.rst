@@ -59,6 +59,10 @@ folder and the two global routes of R17c beside it (R17d):
    model          pass          4
    total 1173 s (19 min 36 s of wall time)
 
+The same on a clean clone of commit 68777be, with the LRP revision's
+global-route stage beside it: passed in 1,148 s (19 min 10 s; flow
+1,148 s, function 322 s, function-lrp 61 s, xstate 1 s, model 3 s).
+
 
 Where the clock-first flow's router failed (R17b)
 =================================================

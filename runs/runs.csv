@@ -58,3 +58,4 @@ r17c-droute-first,2026-12-27,c06f5e4,droute,,,,,,,700,,,base first pass: 35381 /
 r17c-droute-second-a,2026-12-27,c06f5e4,droute,,,,,,,,,,base second pass stopped after 11 min in its iteration 0 with DRT-1231 (a register D pin without access point); fixed by commit b5112f0
 r17c-droute-second-b,2026-12-27,b5112f0,droute,,,,,,,1582,,,base second pass with retries: DRT-1231 stopped attempts 1 2 and 3 (three different nets); 968 / 922 after iterations 0 / 1 of attempt 3; 1582 after iteration 0 of attempt 4; stopped with the session after nearly two hours; commit cba1358 routes in one call
 r17c-groute-lrp,2026-12-27,c06f5e4,groute,,,,,-36.2,0,,,,LRP: 0 overflows after 38 iterations (1 h 52 min on one thread); before repair -336.3 / -104.3 ps (1344 hold endpoints at FF); 1091 slew buffers; hold repair ended at -36.2 ps (RSZ-0064); the stage's last incremental route had not ended after 4 h 24 min of the stage
+r17d-ci-b,2026-12-28,68777be,ci,,,,,,,,,,.ci/run on a clean clone with HOME empty and the LRP global-route stage beside it: passed in 1148 s (flow 1148 s; function 322 s)

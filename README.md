@@ -204,7 +204,7 @@ Open:
   the sign-off bench, since that bench may not reach inside the design;
 - CI time: on a clean clone of commit c06f5e4 with HOME set to an empty
   folder and two global routes beside it, `.ci/run` passed in 1,173 s,
-  under the 20-minute aim (R17d); earlier landings took 1,124 s (00ad264)
+  under the 20-minute aim, and on one of commit 68777be in 1,148 s (R17d); earlier landings took 1,124 s (00ad264)
   and 1,400 s (908417f), so the margin is small. The flow part
   (synthesis about 240 s, global placement with its timing passes about
   800 s, then `--early`) is the critical path.
