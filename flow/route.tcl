@@ -21,45 +21,7 @@ source [file dirname [info script]]/route_common.tcl
 # Global routing
 # ------------------------------------------------------------------------------
 
-# The clock range applies to the tree's inner nets; the router gives nets
-# that reach register clock pins the signal range. In the overflow
-# iterations the router's maze search ignores the range and reroutes clock
-# nets like any other, so inner clock nets came out up to three times their
-# placement-estimate capacitance (R15, base R14e tree: clkbuf_2_2_0_clk
-# 9.4 fF placed, 32.4 fF after 19 iterations on M4 to M7; routed alone it
-# held 10.0 fF). On M6 and M7, whose resistance per micron is 40% below
-# M4's and M5's, the same detours cost less: hold at FF on global-route
-# parasitics before repair went from -109.1 ps on 1,278 endpoints (M4 to
-# M7) and -87.3 ps on 913 (M5 to M7) to -51.0 ps on 388 (M6 to M7).
-set_routing_layers -signal M2-M7 -clock M6-M7
-
-# The tree builder gives its nets a double-spacing rule (588 of 2,508 clock
-# nets in R13e). Where a ruled net crosses a full routing cell, the router
-# takes the rule off that one net (GRT-0273) and starts a new round of
-# overflow iterations, one net at a time: in R13e neither revision's global
-# route had converged after 47 and 92 minutes. Without the rules, two
-# iterations took 82 s. The rules are taken off before routing; sign-off's
-# parasitics come from the routed wires either way.
-set ndr_nets 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ndr_nets
-    }
-}
-puts "Clock-tree non-default rules taken off: $ndr_nets nets"
-
-# Capacity kept back on each layer. On an early placement all overflow lay
-# at the north end of the east channel, between the SRAM pins of columns E
-# and F and the symbol pins, mostly on M4 and M6. After five iterations these
-# values left 238 overflows there, against 340 with 0.50 on M2 and 0.25 on
-# M3 to M5. M6 is the only free horizontal layer over the macros.
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.10
+global_route_settings
 
 tee -file $report_dir/5_route_global.rpt [list \
     global_route -congestion_iterations 100 -verbose \
@@ -142,6 +104,114 @@ save_image -width 800 \
     $build_dir/5_route_congestion.png
 
 # ------------------------------------------------------------------------------
+# Clock nets on their own routes
+# ------------------------------------------------------------------------------
+
+# The overflow iterations move clock nets off their pattern routes like any
+# other net. Each clock net whose route here is more than 20 um and 20%
+# longer than its route alone (flow/clock_groute.tcl) takes that route
+# instead. On the base revision's R17c placement these were 29 nets, 2,157 um
+# shorter in all, and hold at FF before repair went from -48.6 to -12.4 ps
+# (xb_clk -19.8 to +7.0 ps; runs record R18a). The routes they leave stay
+# free, and the cells they now cross carry one more net: the detailed router
+# resolves the difference. Reading routes back clears the global router's
+# usage, so the nets that the repair changes below are routed without the
+# others' usage.
+set detour_min_um 20.0
+set detour_ratio  1.2
+
+# Global routes as written by write_global_route_segments: a net's name, then
+# its segments (x y layer x y layer, database units) between parentheses.
+proc read_route_segments {file} {
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set routes [dict create]
+    set name ""
+    foreach line $lines {
+        if {$line eq "" || $line eq "("} {
+            continue
+        }
+        if {$line eq ")"} {
+            if {$name eq ""} {
+                error "route.tcl: $file: closing parenthesis without a net"
+            }
+            dict set routes $name $segments
+            set name ""
+        } elseif {$name eq ""} {
+            set name $line
+            set segments {}
+        } elseif {[scan $line "%d %d %s %d %d %s" x0 y0 l0 x1 y1 l1] == 6} {
+            lappend segments $line
+        } else {
+            error "route.tcl: $file: line not understood: $line"
+        }
+    }
+    if {$name ne ""} {
+        error "route.tcl: $file: net $name not closed"
+    }
+    return $routes
+}
+
+proc route_length {segments} {
+    set length 0
+    foreach segment $segments {
+        scan $segment "%d %d %s %d %d %s" x0 y0 l0 x1 y1 l1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+set all_file   $build_dir/5_route_all.segs
+set clock_file $build_dir/5_route_clock.segs
+write_global_route_segments $all_file
+set all_routes   [read_route_segments $all_file]
+set clock_routes [read_route_segments $clock_file]
+if {![dict size $clock_routes]} {
+    error "route.tcl: $clock_file holds no routes"
+}
+
+set detour_report [open $report_dir/5_route_clock_detours.rpt w]
+puts $detour_report "Clock nets whose full global route is longer than their route alone"
+puts $detour_report [format "%-60s %10s %10s" net "full (um)" "alone (um)"]
+set replaced 0
+set saved 0
+dict for {name segments} $clock_routes {
+    if {![dict exists $all_routes $name]} {
+        error "route.tcl: clock net $name has no route in the full global route"
+    }
+    set full  [route_length [dict get $all_routes $name]]
+    set alone [route_length $segments]
+    if {($full - $alone) / double($dbu) > $detour_min_um && $full > $detour_ratio * $alone} {
+        dict set all_routes $name $segments
+        incr replaced
+        incr saved [expr {$full - $alone}]
+        puts $detour_report [format "%-60s %10.1f %10.1f" $name \
+            [expr {$full / double($dbu)}] [expr {$alone / double($dbu)}]]
+    }
+}
+close $detour_report
+puts [format "Clock nets on their own routes: %d of %d, %.0f um shorter" \
+    $replaced [dict size $clock_routes] [expr {$saved / double($dbu)}]]
+
+if {$replaced} {
+    set merged_file $build_dir/5_route_merged.segs
+    set channel [open $merged_file w]
+    dict for {name segments} $all_routes {
+        puts $channel $name
+        puts $channel "("
+        foreach segment $segments {
+            puts $channel $segment
+        }
+        puts $channel ")"
+    }
+    close $channel
+    read_global_route_segments $merged_file
+}
+unset all_routes clock_routes
+elapsed "clock nets on their own routes"
+
+# ------------------------------------------------------------------------------
 # Repair on global routes
 # ------------------------------------------------------------------------------
 
@@ -161,7 +231,7 @@ set_dont_use $hold_cells
 
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+global_route -end_incremental -verbose -congestion_report_file $report_dir/5_route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_route_repaired

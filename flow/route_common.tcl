@@ -90,3 +90,50 @@ proc report_stage {stage} {
     report_clock_skew -hold -scenes fast >> $report_dir/${stage}_skew.rpt
     report_slack_table $stage
 }
+
+# ------------------------------------------------------------------------------
+# Global-route settings, shared by flow/clock_groute.tcl and flow/route.tcl
+# ------------------------------------------------------------------------------
+
+proc global_route_settings {} {
+    # The clock range applies to the tree's inner nets; the router gives nets
+    # that reach register clock pins the signal range. In the overflow
+    # iterations the router's maze search ignores the range and reroutes clock
+    # nets like any other, so inner clock nets came out up to three times their
+    # placement-estimate capacitance (R15, base R14e tree: clkbuf_2_2_0_clk
+    # 9.4 fF placed, 32.4 fF after 19 iterations on M4 to M7; routed alone it
+    # held 10.0 fF). On M6 and M7, whose resistance per micron is 40% below
+    # M4's and M5's, the same detours cost less: hold at FF on global-route
+    # parasitics before repair went from -109.1 ps on 1,278 endpoints (M4 to
+    # M7) and -87.3 ps on 913 (M5 to M7) to -51.0 ps on 388 (M6 to M7).
+    set_routing_layers -signal M2-M7 -clock M6-M7
+
+    # The tree builder gives its nets a double-spacing rule (588 of 2,508 clock
+    # nets in R13e). Where a ruled net crosses a full routing cell, the router
+    # takes the rule off that one net (GRT-0273) and starts a new round of
+    # overflow iterations, one net at a time: in R13e neither revision's global
+    # route had converged after 47 and 92 minutes. Without the rules, two
+    # iterations took 82 s. The rules are taken off before routing; sign-off's
+    # parasitics come from the routed wires either way.
+    global block
+    set ndr_nets 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ndr_nets
+        }
+    }
+    puts "Clock-tree non-default rules taken off: $ndr_nets nets"
+
+    # Capacity kept back on each layer. On an early placement all overflow lay
+    # at the north end of the east channel, between the SRAM pins of columns E
+    # and F and the symbol pins, mostly on M4 and M6. After five iterations these
+    # values left 238 overflows there, against 340 with 0.50 on M2 and 0.25 on
+    # M3 to M5. M6 is the only free horizontal layer over the macros.
+    set_global_routing_layer_adjustment M2 0.20
+    set_global_routing_layer_adjustment M3 0.20
+    set_global_routing_layer_adjustment M4 0.15
+    set_global_routing_layer_adjustment M5 0.20
+    set_global_routing_layer_adjustment M6 0.10
+    set_global_routing_layer_adjustment M7 0.10
+}
