@@ -71,10 +71,9 @@ check-clock: $(BUILD_DIR)/6_final.odb
 
 # Global routing with its repair, and detailed routing, each a stage of its
 # own, so that detailed routing starts again from the saved global routes.
-# The clock nets are first routed alone (flow/clock_groute.tcl), as the
-# reference for the clock nets of the full global route.
-GROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/clock_groute.tcl flow/route.tcl flow/route_common.tcl \
-                 $(SDC_FUNC)
+# The clock nets are also routed alone, as the reference for the clock
+# nets of the full global route (flow/route.tcl).
+GROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/route_common.tcl $(SDC_FUNC)
 ROUTE_INPUTS  := $(BUILD_DIR)/5_route_global.odb $(FLOW_SCRIPTS) flow/droute.tcl flow/route_common.tcl $(SDC_FUNC)
 
 $(KEY_DIR)/groute.key: $(BUILD_DIR)/4_cts.odb FORCE
@@ -82,9 +81,7 @@ $(KEY_DIR)/groute.key: $(BUILD_DIR)/4_cts.odb FORCE
 
 $(BUILD_DIR)/5_route_global.odb: $(KEY_DIR)/groute.key
 	@mkdir -p $(LOG_DIR)
-	rm -f $@ $(BUILD_DIR)/5_route_clock.segs
-	$(TIME) $(OPENROAD) flow/clock_groute.tcl 2>&1 | tee $(LOG_DIR)/5_route_clock_alone.log
-	@test -s $(BUILD_DIR)/5_route_clock.segs
+	rm -f $@
 	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route_global.log
 	@test -s $@
 

@@ -104,19 +104,46 @@ save_image -width 800 \
     $build_dir/5_route_congestion.png
 
 # ------------------------------------------------------------------------------
+# Repair on the full global route
+# ------------------------------------------------------------------------------
+
+set hold_margin 5
+
+estimate_parasitics -global_routing
+report_stage 5_route_global
+
+# Slew, capacitance and setup first, while the router holds the usage of
+# every route, so that the nets these repairs change are routed around the
+# others.
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -verbose -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+elapsed "setup repair"
+
+# ------------------------------------------------------------------------------
 # Clock nets on their own routes
 # ------------------------------------------------------------------------------
 
 # The overflow iterations move clock nets off their pattern routes like any
-# other net. Each clock net whose route here is more than 20 um and 20%
-# longer than its route alone (flow/clock_groute.tcl) takes that route
-# instead. On the base revision's R17c placement these were 29 nets, 2,157 um
-# shorter in all, and hold at FF before repair went from -48.6 to -12.4 ps
-# (xb_clk -19.8 to +7.0 ps; runs record R18a). The routes they leave stay
-# free, and the cells they now cross carry one more net: the detailed router
-# resolves the difference. Reading routes back clears the global router's
-# usage, so the nets that the repair changes below are routed without the
-# others' usage.
+# other net: in the base revision's R17c route, 29 clock nets came out 20 to
+# 180 um longer than routed alone (2,156 um in all), and the LRP revision's
+# worst hold path at FF ran through two inner clock nets of 42.9 and 35.9 fF
+# (runs record R18a). The clock nets are routed again alone, with the same
+# settings, and each clock net whose full route is more than 20 um and 20%
+# longer takes its route alone. On the R17c placement of the base revision,
+# hold at FF before repair went from -48.6 to -12.4 ps so (R18a).
+#
+# Reading routes back sets up the router's nets anew without the usage of
+# the routes read (R18a), so a net routed after it is routed as on an empty
+# grid. In the flow of commit 9f3cc55 the clock nets took their own routes
+# before the repair, and the 4,027 nets that the repair and its legalization
+# changed were routed so: the base revision's detailed route then began
+# with 62,638 violations, against 35,381 (R18d). Here the clock routes are
+# changed after the setup repair; only the hold repair's nets are routed
+# without the others' usage.
 set detour_min_um 20.0
 set detour_ratio  1.2
 
@@ -165,11 +192,28 @@ proc route_length {segments} {
 set all_file   $build_dir/5_route_all.segs
 set clock_file $build_dir/5_route_clock.segs
 write_global_route_segments $all_file
+
+# The clock nets alone. Their list stays with the router until a segment
+# file is read, which clears it (read_global_route_segments below).
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        grt::add_net_to_route $net
+        incr clock_nets
+    }
+}
+if {$clock_nets == 0} {
+    error "route.tcl: no clock net found"
+}
+tee -file $report_dir/5_route_clock_alone.rpt [list global_route -congestion_iterations 100 -verbose]
+write_global_route_segments $clock_file
+
 set all_routes   [read_route_segments $all_file]
 set clock_routes [read_route_segments $clock_file]
 if {![dict size $clock_routes]} {
     error "route.tcl: $clock_file holds no routes"
 }
+puts "Clock nets: $clock_nets, routed alone: [dict size $clock_routes]"
 
 set detour_report [open $report_dir/5_route_clock_detours.rpt w]
 puts $detour_report "Clock nets whose full global route is longer than their route alone"
@@ -194,34 +238,51 @@ close $detour_report
 puts [format "Clock nets on their own routes: %d of %d, %.0f um shorter" \
     $replaced [dict size $clock_routes] [expr {$saved / double($dbu)}]]
 
-if {$replaced} {
-    set merged_file $build_dir/5_route_merged.segs
-    set channel [open $merged_file w]
-    dict for {name segments} $all_routes {
-        puts $channel $name
-        puts $channel "("
-        foreach segment $segments {
-            puts $channel $segment
-        }
-        puts $channel ")"
+# Every route is read back, so that the router's list of nets to route is
+# cleared in any case.
+set merged_file $build_dir/5_route_merged.segs
+set channel [open $merged_file w]
+dict for {name segments} $all_routes {
+    puts $channel $name
+    puts $channel "("
+    foreach segment $segments {
+        puts $channel $segment
     }
-    close $channel
-    read_global_route_segments $merged_file
+    puts $channel ")"
 }
+close $channel
 unset all_routes clock_routes
+read_global_route_segments $merged_file
 elapsed "clock nets on their own routes"
 
 # ------------------------------------------------------------------------------
-# Repair on global routes
+# Hold repair on the clock nets' own routes
 # ------------------------------------------------------------------------------
 
-set hold_margin 5
+# The clock nets' cells and registers keep their places from here on, so
+# that the clock nets' pins stay where their routes alone reach them.
+set clock_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+            dict set clock_cells [$inst getName] $inst
+        }
+    }
+}
+if {![dict size $clock_cells]} {
+    error "route.tcl: no placed cell on a clock net"
+}
+dict for {name inst} $clock_cells {
+    $inst setPlacementStatus FIRM
+}
+puts "Cells on clock nets held in place: [dict size $clock_cells]"
 
 estimate_parasitics -global_routing
-report_stage 5_route_global
-
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
+report_stage 5_route_clock_alone
 
 # Hold repair may use the delay cells, as on the tree (flow/cts.tcl).
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -231,7 +292,10 @@ set_dont_use $hold_cells
 
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -verbose -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+global_route -end_incremental -verbose -congestion_report_file $report_dir/5_route_congestion_hold.rpt
+dict for {name inst} $clock_cells {
+    $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -global_routing
 report_stage 5_route_repaired

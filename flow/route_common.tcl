@@ -92,7 +92,7 @@ proc report_stage {stage} {
 }
 
 # ------------------------------------------------------------------------------
-# Global-route settings, shared by flow/clock_groute.tcl and flow/route.tcl
+# Global-route settings (flow/route.tcl)
 # ------------------------------------------------------------------------------
 
 proc global_route_settings {} {
