@@ -239,8 +239,13 @@ has not been made yet.
        record R17c) the base revision's repair added 97 hold buffers, and
        the LRP revision's repair on global routes left hold at FF at
        -36.2 ps (before it: -104.3 ps on 1,344 endpoints, from the clock
-       nets' detours). The LRP skew, both hold-buffer counts and the LRP
-       hold after global routing are open.
+       nets' detours). Since commit a090ca6 the global-route stage routes
+       the clock nets alone after its setup repair and gives each clock net
+       whose full route is more than 20 um and 20% longer its route alone
+       (runs record R18): in the base revision 29 nets, 2,142 um shorter,
+       hold at FF before the hold repair -14.7 ps on 22 endpoints, and 126
+       hold buffers in the stage (R18e). The LRP skew, both hold-buffer
+       counts and the LRP hold after global routing are open.
    * - P3
      - ``lat_ready`` and ``sci_ready`` fed the sequencer through logic, and
        their port paths met setup at SS only after threshold swaps.
@@ -286,7 +291,12 @@ has not been made yet.
        again from the kept first pass, whose stage key was recomputed by
        hand, which this row does not allow in the closing run. It stopped
        twice more and had not ended after nearly two hours; commit cba1358
-       routes in one call of the router again (not yet run).
+       routes in one call of the router again: on R17c's global routes it
+       left 700, 220, 170, 139, 109 and 52 violations after iterations 3
+       to 8, its late iterations taking two to five minutes each, and was
+       stopped in iteration 9 (2 h 7 min) when new global routes were ready
+       (runs record R18b). The same clean build continues with commit
+       a090ca6 (R18e: base global routing with its repair 2,933 s).
    * - P5
      - The README gave the cell limit as 1.5 x 66,000; the locked ``cells``
        is 94,000, and the size check allows 1.5 times that.

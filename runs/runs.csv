@@ -59,3 +59,8 @@ r17c-droute-second-a,2026-12-27,c06f5e4,droute,,,,,,,,,,base second pass stopped
 r17c-droute-second-b,2026-12-27,b5112f0,droute,,,,,,,1582,,,base second pass with retries: DRT-1231 stopped attempts 1 2 and 3 (three different nets); 968 / 922 after iterations 0 / 1 of attempt 3; 1582 after iteration 0 of attempt 4; stopped with the session after nearly two hours; commit cba1358 routes in one call
 r17c-groute-lrp,2026-12-27,c06f5e4,groute,,,,,-36.2,0,,,,LRP: 0 overflows after 38 iterations (1 h 52 min on one thread); before repair -336.3 / -104.3 ps (1344 hold endpoints at FF); 1091 slew buffers; hold repair ended at -36.2 ps (RSZ-0064); the stage's last incremental route had not ended after 4 h 24 min of the stage
 r17d-ci-b,2026-12-28,68777be,ci,,,,,,,,,,.ci/run on a clean clone with HOME empty and the LRP global-route stage beside it: passed in 1148 s (flow 1148 s; function 322 s)
+r18a-probe,2026-12-28,c599a03,groute,,,,,,,,,,base R17c global routes against the clock nets routed alone: 29 nets detoured by over 20 um (2156 um); with their routes alone hold at FF before repair -48.6 to -12.4 ps; the segment reader drops the router's usage
+r18b-droute,2026-12-28,cba1358,droute,,,,,,,52,,,base one-call detailed route of R17c's global routes: 35381 / 7472 / 6435 / 700 / 220 / 170 / 139 / 109 / 52 after iterations 0 to 8 (2 h 7 min at 12 threads); stopped in iteration 9 for new global routes
+r18c-groute,2026-12-28,9f3cc55,groute,-60.0,-133.6,70.9,,4.2,0,,,,base: clock nets given their routes alone before the repair (29 nets); 4027 nets rerouted without usage; 59 hold buffers; stage 81 + 2665 s
+r18d-droute,2026-12-28,9f3cc55,droute,,,,,,,24102,,,base detailed route of R18c: 62638 / 24102 after iterations 0 and 1 (30.7 / 37.7 min); stopped
+r18e-groute,2026-12-28,a090ca6,groute,-42.1,-115.1,117.9,2010.3,5.0,0,,,,base: clock routes alone after the setup repair (29 nets; 2142 um); 370 nets rerouted without usage; 612 slew 8 setup 126 hold buffers; stage 2933 s

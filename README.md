@@ -69,12 +69,12 @@ routing of both revisions and detailed routing of the base revision).
 | core_clk register skew at SS, after the tree | under 80 ps (aim) | 65.4 ps | **124.1 ps** (89.6 ps at TT) | clock report, R16e (base), R16b (LRP) |
 | clock-pin slew at TT, after the tree | at most 60 ps | 45.3 ps | 47.5 ps | clock report, R16e (base), R16b (LRP) |
 | SRAM clock advance at SS | 40 +- 12 ps (aim) | 31.8 to 44.7 ps | 28.5 to 45.0 ps | clock report, R16e (base), R16b (LRP) |
-| hold buffers, func + shift | under 1,500 (aim) | tree **2,322 + 178 = 2,500** (port paths 1,277), global-route repair 97 (R17c; 108 with the clock nets routed first, R16c; 806 with the R14e tree, R15a) | tree **2,703 + 133 = 2,836** (port paths 1,252); the global-route repair did not meet hold (R17c) | clock report, R16e (base), R16b (LRP); global-route logs |
+| hold buffers, func + shift | under 1,500 (aim) | tree **2,322 + 178 = 2,500** (port paths 1,277), global-route repair 126 (R18e; 97 in R17c; 108 with the clock nets routed first, R16c; 806 with the R14e tree, R15a) | tree **2,703 + 133 = 2,836** (port paths 1,252); the global-route repair did not meet hold (R17c) | clock report, R16e (base), R16b (LRP); global-route logs |
 | core_clk setup at SS after the tree's repair | >= 0 | +3.7 ps (-7.2 ps, `lat_ready` to the latents gate copies, before the port buffers stood at their pins, R14e) | +4.7 ps (-25.7 ps before the port buffers stood at their pins, R16b) | R16e (both), R14e (base), R16b (LRP) tree stage |
 | core_clk hold at FF after the tree's repair | >= 0 | +1.3 ps | +2.9 ps (-3.8 ps on 1 endpoint, R16b) | R16e (both), R16b (LRP) tree stage |
-| global route | no overflow | every net in one route (R17c): 0 overflows after 20 overflow iterations (27.7 min); before repair, setup -274.7 ps at SS and hold -48.6 ps at FF (503 endpoints) | every net in one route (R17c): 0 overflows after 38 overflow iterations (1 h 52 min on one thread); before repair, setup -336.3 ps at SS and hold -104.3 ps at FF (1,344 endpoints; -44.5 ps on 141 with the clock nets routed first, R16c) | R17c `make groute` (congestion maps `doc/images/r17c_base_congestion.png`, `doc/images/r17c_lrp_congestion.png`) |
-| timing after the repair on global routes | >= 0 | **setup -32.0 ps at SS** (3 endpoints: MAC lane 6 products, `scan_in[0]` to a hyperprior write register), hold +3.4 ps at FF | setup +6.1 ps at SS before the hold repair; **hold -36.2 ps at FF** after it (RSZ-0064, TNS -2,020 ps); the stage's last incremental route had not ended | R17c `make groute` |
-| detailed route | 0 violations | first pass, iterations 0 to 3: 35,381 / 7,472 / 6,435 / **700** violations (28.4, 31.9, 19.9, 10.5 min at 12 threads; 9,714 with the clock-first flow, R16c); second call: stopped three times on DRT-1231, 1,582 violations after nearly two hours, stopped with the session (see Status) | not run | R17c `make route` (base) |
+| global route | no overflow | 0 overflows after 20 overflow iterations (32.6 min); before repair, setup -274.7 ps at SS and hold -48.6 ps at FF (503 endpoints); after the setup repair the clock nets are routed alone and 29 detoured ones take their routes alone (2,142 um shorter): hold at FF -14.7 ps (22 endpoints) before the hold repair | 0 overflows after 38 overflow iterations (2 h 2 min on one thread); before repair, setup -336.3 ps at SS and hold -104.3 ps at FF (1,344 endpoints); the stage's repair was still running at the landing | R18e `make groute`, flow of commit a090ca6 (congestion maps of R17c: `doc/images/r17c_base_congestion.png`, `doc/images/r17c_lrp_congestion.png`) |
+| timing after the repair on global routes | >= 0 | **setup -42.1 ps at SS** (6 endpoints, MAC lane products), hold +5.0 ps at FF, +5.6 ps at SS; 612 slew buffers, 8 setup buffers, 126 hold buffers | not measured yet with this flow (R17c: hold -36.2 ps at FF after its repair, RSZ-0064) | R18e `make groute` (base), R17c (LRP) |
+| detailed route | 0 violations | one call of the router: on R17c's global routes 35,381 / 7,472 / 6,435 / 700 / 220 / 170 / 139 / 109 / **52** violations after iterations 0 to 8 (2 h 7 min at 12 threads), stopped in iteration 9 for new global routes (R18b); on R18e's routes 36,571 after iteration 0, running at the landing (R18f) | not run | R18b, R18f `make route` (base) |
 | core_clk register skew at SS on the routed clock | under 80 ps (aim) | not measured on the R17c routes (77.5 ps and SRAM advance 29.7 to 59.3 ps on the clock-first routes of R15c) | not run | clock report on the R15c global-route database |
 | shared outline | identical | floorplans of both revisions compare equal (outline, 1,960 rows, 2,189 pins, 12 macros, 14,044 straps) | | `scripts/check_shared_outline.py` on the R14d floorplans |
 
@@ -101,7 +101,7 @@ files; each stage runs again only when its inputs' content changes.
 | `make -k -j5 test` | the test command of CI, which `.ci/run` runs as separate parts side by side: model tests, `signoff run --only lock,design,bench,coverage,mutants` (base) and `--only design,bench` (LRP), the four-state run, synthesis through global placement with the floorplan check in each mode, and `signoff run --early` |
 | `make synth floorplan place` | the flow stages up to placement, base revision |
 | `make lrp-place` | the same stages for the LRP revision, in `build/dimapur_ctx_lrp` |
-| `make cts groute route eco final` | clock tree with scan regrouping and the clock report; global routing of every net with its repair on global-route parasitics (`5_route_global.odb`); detailed routing in one call of the router (`5_route.odb`); the ECO on the routed database; fill, final database, GDS and the hand-off views |
+| `make cts groute route eco final` | clock tree with scan regrouping and the clock report; global routing of every net with its repair on global-route parasitics, the detoured clock nets taking their routes alone (`5_route_global.odb`); detailed routing in one call of the router (`5_route.odb`); the ECO on the routed database; fill, final database, GDS and the hand-off views |
 | `make views` | LEF abstract, Liberty at SS, TT and FF (one corner a session), mode SDCs, netlist, SPEF and GDS in `build/<revision>/views` |
 | `make signoff` | both revisions, one after the other: every stage to GDS and views, the project's own checks and the full `signoff run`; then the shared-outline check |
 | `make bench` | the testbench on the RTL of both revisions, with the symbol-store checker at the plane pins |
@@ -170,23 +170,26 @@ Closed since run R11:
 
 Open:
 
-- detailed routing: in the flow of commits c06f5e4 and b5112f0 the base
-  revision's second call of the router (after the first pass's 700
-  violations) stopped three times on a pin without an access point
-  (DRT-1231) and held 1,582 violations after nearly two hours; it was
-  stopped with the session (R17c). Commit cba1358 routes in one call
-  again, as in R09 (3.9 h); that form has not been run in the new
-  outline. The LRP revision's detailed route has not been run;
-- the clock nets' detours in one global route: hold at FF before the
-  repair on global routes misses by 48.6 ps on 503 endpoints (base) and
-  104.3 ps on 1,344 (LRP, R17c); the clock-first flow, which avoided them
-  (R15c, R16c), is removed for its detailed routing; the LRP revision's
-  hold after its repair is in runs record R17c;
-- timing after the repair on global routes: setup misses by 32.0 ps at SS
-  on MAC lane 6 product paths and by 17.4 ps on `scan_in[0]` to a
-  hyperprior write register (base, 3 endpoints, R17c); the SRAM clock
-  advance on the routed clock was 29.7 to 59.3 ps in R15c, outside
-  40 +- 12 ps, and has not been measured on the R17c routes;
+- detailed routing: one call of the router (commit cba1358) converges on
+  R17c's global routes of the base revision: 52 violations after
+  iteration 8, its late iterations two to five minutes each (R18b). That
+  run was stopped for the global routes of commit a090ca6; their
+  detailed route (R18f) left 36,571 violations after iteration 0 (35,381
+  on R17c's routes) and was still running at the landing. The LRP
+  revision's detailed route has not been run;
+- the clock nets' detours in one global route: since commit a090ca6 the
+  stage routes the clock nets alone after its setup repair and gives the
+  29 detoured ones of the base revision their routes alone (R18e). The
+  router's segment reader drops the usage of the routes it reads, so the
+  hold repair's nets (370 in R18e) are routed without the others' usage;
+  with the clock routes changed before the repair (commit 9f3cc55) the
+  4,027 nets so routed took the detailed route from 35,381 / 7,472 to
+  62,638 / 24,102 violations after iterations 0 and 1 (R18d). The LRP
+  revision's stage with this flow was still running at the landing;
+- timing after the repair on global routes: setup misses by 42.1 ps at SS
+  on MAC lane product paths (base, 6 endpoints, R18e), left to the ECO
+  stage; the SRAM clock advance on the routed clock was 29.7 to 59.3 ps in
+  R15c, outside 40 +- 12 ps, and has not been measured on later routes;
 - the channels after the tree keep little margin for the repairs to come:
   the LRP gap holds 63.9% and its centre channel 62.8% (R16b), the base
   gap 62.0% (R16e), against 65% at final;
@@ -199,7 +202,7 @@ Open:
   eight registers that their gate drives without a buffer over long
   wires; the tree's hold buffers number 2,500 (base, R16e) and 2,836
   (LRP, R16b) against 1,500, about half of them on port paths, and the
-  repair on global routes adds 97 (base, R17c);
+  repair on global routes adds 126 (base, R18e);
 - the symbol-store checker runs in `make bench` and `make signoff`, not in
   the sign-off bench, since that bench may not reach inside the design;
 - CI time: on a clean clone of commit c06f5e4 with HOME set to an empty
@@ -222,5 +225,7 @@ R16 for the clock-first flow's routing and the clean build through the tree
 (flow of commits 85ff969 to 1585ee0, `runs/r16_clock_wires_lrp_gap.rst`),
 R17 for one global route of every net and the base revision's detailed
 routing (flow of commits c06f5e4 and b5112f0, `runs/r17_one_global_route.rst`),
+R18 for the clock nets' own global routes and the one-call detailed route
+(flow of commits cba1358, 9f3cc55 and a090ca6, `runs/r18_clock_routes_alone.rst`),
 the sign-off runs of the RTL of commit c6719af, and R11 (flow of commit
 2d883a6) where the text says so.
