@@ -209,12 +209,12 @@ stage:
 .. code-block:: text
 
    base detailed route, violations after each iteration (minutes)
-   iteration                        0                1
-   R18b (R17c's global routes)      35,381 (30.2)    7,472 (35.7)
+   iteration                        0                1                2
+   R18b (R17c's global routes)      35,381 (30.2)    7,472 (35.7)     6,435 (23.5)
    R18d (9f3cc55, 4,027 nets
-         routed without usage)      62,638 (30.7)    24,102 (37.7)
-   R18f (a090ca6, 370 nets)         36,571 (33.8)    8,020 (31.9)
-   R16c (clock-first flow)          63,515 (33.0)    24,386 (34.3)
+         routed without usage)      62,638 (30.7)    24,102 (37.7)    stopped
+   R18f (a090ca6, 370 nets)         36,571 (33.8)    8,020 (31.9)     6,946 (19.5)
+   R16c (clock-first flow)          63,515 (33.0)    24,386 (34.3)    22,127 (24.7)
 
    R18f pin access 5.9 min; peak 33.3 GB after iteration 1
 
@@ -235,8 +235,12 @@ LRP revision, global route of commit a090ca6 (R18e)
        fast core_clk   setup +129.0                  hold -104.3 (1,344)
        fast xb_clk     setup +152.4                  hold -74.5 (179)
 
-At the landing the stage was in its repair_design; the clock nets' own
-routes, its hold repair and its database are not in this record.
+The repair then inserted 1,091 slew buffers in 639 nets (250 resized)
+and met setup at SS (+6.1 ps, ``clock_gate_copy_129/ENA``) with one buffer
+and 11 resized cells, and the incremental route rerouted 6,583 nets with
+every route's usage. At the landing the stage was past that point; the
+clock nets' own routes, its hold repair and its database are not in this
+record.
 
 
 What is open after R18

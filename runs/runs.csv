@@ -64,3 +64,4 @@ r18b-droute,2026-12-28,cba1358,droute,,,,,,,52,,,base one-call detailed route of
 r18c-groute,2026-12-28,9f3cc55,groute,-60.0,-133.6,70.9,,4.2,0,,,,base: clock nets given their routes alone before the repair (29 nets); 4027 nets rerouted without usage; 59 hold buffers; stage 81 + 2665 s
 r18d-droute,2026-12-28,9f3cc55,droute,,,,,,,24102,,,base detailed route of R18c: 62638 / 24102 after iterations 0 and 1 (30.7 / 37.7 min); stopped
 r18e-groute,2026-12-28,a090ca6,groute,-42.1,-115.1,117.9,2010.3,5.0,0,,,,base: clock routes alone after the setup repair (29 nets; 2142 um); 370 nets rerouted without usage; 612 slew 8 setup 126 hold buffers; stage 2933 s
+r18f-droute,2026-12-28,a090ca6,droute,,,,,,,6946,,,base detailed route of R18e: 36571 / 8020 / 6946 after iterations 0 to 2 (33.8 / 31.9 / 19.5 min at 12 threads); running at the landing

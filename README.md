@@ -72,9 +72,9 @@ routing of both revisions and detailed routing of the base revision).
 | hold buffers, func + shift | under 1,500 (aim) | tree **2,322 + 178 = 2,500** (port paths 1,277), global-route repair 126 (R18e; 97 in R17c; 108 with the clock nets routed first, R16c; 806 with the R14e tree, R15a) | tree **2,703 + 133 = 2,836** (port paths 1,252); the global-route repair did not meet hold (R17c) | clock report, R16e (base), R16b (LRP); global-route logs |
 | core_clk setup at SS after the tree's repair | >= 0 | +3.7 ps (-7.2 ps, `lat_ready` to the latents gate copies, before the port buffers stood at their pins, R14e) | +4.7 ps (-25.7 ps before the port buffers stood at their pins, R16b) | R16e (both), R14e (base), R16b (LRP) tree stage |
 | core_clk hold at FF after the tree's repair | >= 0 | +1.3 ps | +2.9 ps (-3.8 ps on 1 endpoint, R16b) | R16e (both), R16b (LRP) tree stage |
-| global route | no overflow | 0 overflows after 20 overflow iterations (32.6 min); before repair, setup -274.7 ps at SS and hold -48.6 ps at FF (503 endpoints); after the setup repair the clock nets are routed alone and 29 detoured ones take their routes alone (2,142 um shorter): hold at FF -14.7 ps (22 endpoints) before the hold repair | 0 overflows after 38 overflow iterations (2 h 2 min on one thread); before repair, setup -336.3 ps at SS and hold -104.3 ps at FF (1,344 endpoints); the stage's repair was still running at the landing | R18e `make groute`, flow of commit a090ca6 (congestion maps of R17c: `doc/images/r17c_base_congestion.png`, `doc/images/r17c_lrp_congestion.png`) |
+| global route | no overflow | 0 overflows after 20 overflow iterations (32.6 min); before repair, setup -274.7 ps at SS and hold -48.6 ps at FF (503 endpoints); after the setup repair the clock nets are routed alone and 29 detoured ones take their routes alone (2,142 um shorter): hold at FF -14.7 ps (22 endpoints) before the hold repair | 0 overflows after 38 overflow iterations (2 h 2 min on one thread); before repair, setup -336.3 ps at SS and hold -104.3 ps at FF (1,344 endpoints); 1,091 slew buffers, setup met at SS (+6.1 ps); the clock routes and the hold repair were still running at the landing | R18e `make groute`, flow of commit a090ca6 (congestion maps of R17c: `doc/images/r17c_base_congestion.png`, `doc/images/r17c_lrp_congestion.png`) |
 | timing after the repair on global routes | >= 0 | **setup -42.1 ps at SS** (6 endpoints, MAC lane products), hold +5.0 ps at FF, +5.6 ps at SS; 612 slew buffers, 8 setup buffers, 126 hold buffers | not measured yet with this flow (R17c: hold -36.2 ps at FF after its repair, RSZ-0064) | R18e `make groute` (base), R17c (LRP) |
-| detailed route | 0 violations | one call of the router: on R17c's global routes 35,381 / 7,472 / 6,435 / 700 / 220 / 170 / 139 / 109 / **52** violations after iterations 0 to 8 (2 h 7 min at 12 threads), stopped in iteration 9 for new global routes (R18b); on R18e's routes 36,571 after iteration 0, running at the landing (R18f) | not run | R18b, R18f `make route` (base) |
+| detailed route | 0 violations | one call of the router: on R17c's global routes 35,381 / 7,472 / 6,435 / 700 / 220 / 170 / 139 / 109 / **52** violations after iterations 0 to 8 (2 h 7 min at 12 threads), stopped in iteration 9 for new global routes (R18b); on R18e's routes 36,571 / 8,020 / 6,946 after iterations 0 to 2, running at the landing (R18f) | not run | R18b, R18f `make route` (base) |
 | core_clk register skew at SS on the routed clock | under 80 ps (aim) | not measured on the R17c routes (77.5 ps and SRAM advance 29.7 to 59.3 ps on the clock-first routes of R15c) | not run | clock report on the R15c global-route database |
 | shared outline | identical | floorplans of both revisions compare equal (outline, 1,960 rows, 2,189 pins, 12 macros, 14,044 straps) | | `scripts/check_shared_outline.py` on the R14d floorplans |
 
@@ -174,8 +174,9 @@ Open:
   R17c's global routes of the base revision: 52 violations after
   iteration 8, its late iterations two to five minutes each (R18b). That
   run was stopped for the global routes of commit a090ca6; their
-  detailed route (R18f) left 36,571 violations after iteration 0 (35,381
-  on R17c's routes) and was still running at the landing. The LRP
+  detailed route (R18f) left 36,571 / 8,020 / 6,946 violations after
+  iterations 0 to 2 (35,381 / 7,472 / 6,435 on R17c's routes) and was
+  still running at the landing. The LRP
   revision's detailed route has not been run;
 - the clock nets' detours in one global route: since commit a090ca6 the
   stage routes the clock nets alone after its setup repair and gives the
