@@ -96,16 +96,16 @@ Each passes a two-flop synchronizer in its own domain, so either can be
 asserted at any time. The minimum low times below are derived in the
 Interface Specification, section 6.3.
 
-=============  ===================================  ===============================
-Reset          Minimum low time                     Clocks that must run
-=============  ===================================  ===============================
-``rst_n``      8 ``reg_clk`` cycles (40 ns)         ``clk`` and ``reg_clk``
-``reg_rst_n``  3 ``reg_clk`` cycles (15 ns)         ``reg_clk``
-=============  ===================================  ===============================
+=============  ===================================
+Reset          Minimum low time
+=============  ===================================
+``rst_n``      8 ``reg_clk`` cycles (40 ns)
+``reg_rst_n``  3 ``reg_clk`` cycles (15 ns)
+=============  ===================================
 
-Both resets may be applied together, in any order. ``reg_clk`` must run
-during a core reset, because the core reset is completed through the register
-port's clock domain.
+Both resets may be applied together, in any order. The clocks that must run
+during a reset, and those that may stop, are given in the Interface
+Specification, sections 6.1 and 6.3.
 
 5. Scan
 =======
@@ -208,7 +208,8 @@ The top must do the following.
   ``CTRL.LOAD``, sends a full weight set (1,088 words at base, 1,344 with
   LRP) and a new hyperprior, and starts the next tile only then (Interface
   Specification, sections 2.3 and 6.1).
-* Keep ``reg_clk`` running during a core reset, and hold each reset low for
+* Keep the clocks running through each reset as the Interface
+  Specification, sections 6.1 and 6.3, requires, and hold each reset low for
   at least its minimum time (section 4).
 * Count exactly two ``xb_clk`` register stages on the crossing bus.
 * Hold ``scan_en`` at 0 in the functional mode, and drive the three clock

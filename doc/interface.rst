@@ -177,8 +177,10 @@ not wait for ready before raising valid. Any port may be held back for any
 number of cycles.
 
 The block's valid and ready outputs come from registers and do not depend on
-a valid or ready input of the same cycle. The only exception to the rule is
-a core reset, which withdraws a beat that the block offers (section 6.4).
+a valid or ready input of the same cycle. A core reset is the only
+exception. It withdraws a beat that the block offers (section 6.4), and from
+the fall of ``rst_n`` until the ports open again a source of the host may
+lower valid or change its data.
 
 2.2 Hyperprior in
 -----------------
@@ -188,10 +190,12 @@ order. The block has two hyperprior buffers. They are filled alternately,
 starting with buffer 0 after a core reset, and tiles use them in the order in
 which they were filled. ``hp_ready`` is high while the buffer being filled
 has room, so the hyperprior of tile ``n + 1`` can be loaded while tile ``n``
-runs. When both buffers hold a hyperprior that no finished tile has used,
-``hp_ready`` stays low until a tile that uses one of them ends. ``hp_ready``
-is a register, so it stays low for two cycles after the 256th beat of each
-buffer.
+runs. Once 255 beats of a buffer have transferred, ``hp_ready`` is high in
+every other cycle until the 256th beat transfers. When both buffers hold a
+hyperprior that no finished tile has used, ``hp_ready`` stays low until a
+tile that uses one of them ends, and is high again from the second cycle
+after that tile ends. ``hp_ready`` is a register, so it stays low for two
+cycles after the 256th beat of each buffer.
 
 2.3 Weight load
 ---------------
@@ -199,8 +203,10 @@ buffer.
 A weight load is opened by writing 1 to ``CTRL.LOAD``. The write clears
 ``STATUS.WSET_OK`` and ``WCOUNT`` and restarts the load at its first word.
 ``wl_ready`` is high while a load is open and no tile runs, and four beats
-make one word. Words are taken in the order of the table below, which follows
-the weight map of the Specification, section 2.5.
+make one word. Once all but the last beat of a set have transferred,
+``wl_ready`` is high in every other cycle until the last beat transfers.
+Words are taken in the order of the table below, which follows the weight
+map of the Specification, section 2.5.
 
 =======  ===========  ===========  ================
 Order    Bank         Words        Revision
@@ -231,8 +237,9 @@ return, in the same order. Symbols carry no tag and are matched to positions
 by order alone. The entropy decoder may hold up to 8 positions, and the block
 sends no further index beat while 8 positions wait for their symbols.
 
-``sym_ready`` is high only while at least one position waits for its symbols.
-It is low in the cycle after a symbol beat transfers, so the block takes at
+``sym_ready`` is high while at least one position waits for its symbols,
+except in the cases below and those of section 2.6, and low otherwise. It is
+low in the cycle after a symbol beat transfers, so the block takes at
 most one symbol beat in two cycles. In the base revision ``sym_ready`` is
 also held low while the latents output is full (section 2.5). In the LRP
 revision it does not depend on ``lat_ready``.
@@ -337,8 +344,9 @@ which ``sci_valid`` is high.
 Because the counts behind the symbol port see each transfer one cycle late,
 ``sym_ready`` at base can stay low for one cycle more after a beat leaves a
 full latents queue. When no other position waits for its symbols,
-``sym_ready`` rises no earlier than the second cycle after the index beat
-transfers. The 4-cycle limits of section 2.4 are unchanged.
+``sym_ready`` rises in the second cycle after the index beat transfers,
+unless a full latents output holds it low at base (section 2.4). The 4-cycle
+limits of section 2.4 are unchanged.
 
 2.7 Crossing bus
 ----------------
@@ -354,11 +362,14 @@ A tile starts in the first cycle in which all of these hold:
 
 * ``CTRL.RUN`` is 1 and ``STATUS.WSET_OK`` is 1
 * no weight load is open
-* the next hyperprior buffer in fill order holds a complete hyperprior
+* the next hyperprior buffer in fill order holds a complete hyperprior,
+  which it does from the second cycle after its 256th beat transfers
 * no tile runs, or the running tile ends in that cycle
 
 The ``SHIFT`` register is copied to its shadow at the start, and the tile
-uses the copy.
+uses the copy. ``STATUS.BUSY`` is 1 from the cycle after the start, and
+``sci_valid`` is first high, with the tile's first index beat, in the 188th
+cycle after the cycle in which the tile starts.
 
 A tile decodes slices 0 to 3, each as an anchor pass and then a non-anchor
 pass, with the positions of a pass in ascending ``p`` (Specification, section
@@ -378,8 +389,10 @@ raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid and
 holds all four until ``reg_ack`` rises. ``reg_rdata`` is valid while
 ``reg_ack`` is high. The host then lowers ``reg_req``, ``reg_ack`` falls at
 the second ``reg_clk`` edge after it, and a new request starts only after
-``reg_ack`` has fallen. The port takes one access at a time, so two accesses
-cannot meet at one register.
+``reg_ack`` has fallen. ``reg_ack`` rises within 10 ``reg_clk`` cycles after
+``reg_req`` rises, counted from the end of a register port reset or from the
+resumption after a core reset (section 6.1) where that is later. The port
+takes one access at a time, so two accesses cannot meet at one register.
 
 An access is executed once, in the core domain, between the rise of
 ``reg_req`` and the rise of ``reg_ack``. A read returns the register as it
@@ -447,13 +460,20 @@ Register        Bits   Field             Access  Description
                                                  revision
 ==============  =====  ================  ======  ==============================================
 
+``WSET_OK``, ``LOAD_OPEN``, ``HP_FULL`` and ``BUSY`` change by the third
+cycle after the beat that changes them transfers. ``STATUS.PASS`` turns to 1
+when the sequencer starts fetching the operands of the non-anchor pass, at
+most 8 index beats before the last index beat of the anchor pass, and to 0
+when the next slice starts or the tile ends. In the LRP revision ``PASS``
+turns to 0 and ``LRP_PASS`` to 1 when the sequencer starts fetching for the
+LRP pass, at most 8 index beats before the last index beat of the non-anchor
+pass, and ``LRP_PASS`` turns to 0 when the next slice starts or the tile
+ends.
+
 The four shifts are the values ``n`` of the rounding shift in the
 Specification, section 2.2, from 0 to 31. A tile uses the values copied at
-its start, so a write takes effect at the next tile start. ``STATUS.PASS``
-turns to 1 when the sequencer starts fetching the operands of the non-anchor
-pass, a few positions ahead of the stores. In the base revision it stays 1
-until the tile ends. The slice counts are defined in the Specification,
-section 3.2.
+its start, so a write takes effect at the next tile start. The slice counts
+are defined in the Specification, section 3.2.
 
 5. Requests that meet
 =====================
@@ -603,8 +623,9 @@ would be paired with the first new position.
 The port side of the register bridge sees ``rst_n`` low within 3 ``reg_clk``
 cycles. From then until it sees the internal reset end, it starts
 no access and raises no ``reg_ack``. The internal reset starts only after that
-point, so no ``reg_ack`` rises inside it. ``reg_clk`` must run during a core
-reset. The outcome of an access depends on where it stands, as listed below.
+point, so no ``reg_ack`` rises inside it. ``reg_clk`` must run during either
+reset and may stop at other times. ``xb_clk`` may stop at any time. The
+outcome of an access depends on where it stands, as listed below.
 
 ===============================================  ==============================================
 Access                                           Outcome
@@ -632,9 +653,11 @@ streaming ports open.
 A register port reset (``reg_rst_n`` low) clears the port side of the
 bridge. ``reg_ack`` and ``reg_rdata`` are 0 from the third ``reg_clk`` edge
 after ``reg_rst_n`` falls until the first access after the reset completes.
-An access in flight when ``reg_rst_n`` falls is abandoned without
-``reg_ack``. It is executed once or not at all, and which of the two is
-free. The host lowers ``reg_req`` while ``reg_rst_n`` is low, because a
+An access in flight when ``reg_rst_n`` falls is abandoned. Its ``reg_ack``
+can still rise at the first or second ``reg_clk`` edge after the fall, and it
+falls at the third. The access is executed once or not at all, and which of
+the two is free. Outside a core reset, this is settled before ``reg_rst_n``
+rises. The host lowers ``reg_req`` while ``reg_rst_n`` is low, because a
 request still high after the reset is taken as a new access. The core domain,
 its registers, the decode, the streaming ports and the crossing bus are not
 affected.

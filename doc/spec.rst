@@ -205,9 +205,10 @@ The array is busy in every cycle of a slice except at its first position, at
 the pass boundaries and while it waits for the last symbols of the slice.
 Measured slice cycles lie within 2% of the table when the entropy decoder
 answers within 20 cycles and no port is held back. A slice is counted from
-the cycle in which it starts to the cycle in which its last latent is written
-to its SRAM (base) or corrected (LRP), both included. Slice ``s + 1`` starts
-in the cycle after slice ``s`` ends, and slice 0 when the tile starts.
+the cycle in which it starts to the cycle that ends with the edge at which
+its last latent, corrected in the LRP revision, is written to its plane,
+both included. Slice ``s + 1`` starts in the cycle after slice ``s`` ends,
+and slice 0 when the tile starts.
 
 3.3 Pre-accumulation
 --------------------

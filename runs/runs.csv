@@ -69,3 +69,4 @@ r19a-groute,2026-12-28,2b25dd7,groute,-42.1,-115.1,117.9,2010.3,5.0,0,,,,clean b
 r19a-groute-lrp,2026-12-28,2b25dd7,groute,,,,,,0,,,,LRP: 0 overflows after 38 iterations and setup met after its repair as R18e; the incremental route of 6583 nets after the setup repair had not ended after more than four hours
 r19b-droute,2026-12-28,2b25dd7,droute,,,,,,,1,,,base one-call detailed route of the R18e global routes: 36571 / 8020 / 6946 / 734 ... 22 / 4 / 3 / 1 violations after iterations 0 to 24; one M3 short to VSS left; 6594 s at 12 threads; peak 33.6 GB
 r19c-eco,2026-12-28,2b25dd7,final,5.2,0.0,55.6,2008.1,1.5,,0,,78422,base ECO: after routing setup -65.0 / hold -11.2 ps; 253 swaps; 118 slew and 5 hold buffers; ECO route 0 violations (2429 s; peak 36.0 GB); SLVT 16.3%; final slack table at SS and FF
+r20,2026-12-29,6d5ffe5,function,,,,,,,,,,bench runs of both revisions with a scratch monitor for the interface figures: first index beat 188 cycles after every tile start; PASS raised with 1 to 3 anchor index beats left besides the last; reg_ack at the 5th reg_clk edge outside resets
