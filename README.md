@@ -153,6 +153,10 @@ Closed since run R11:
 - the hand-off views and the shared-outline check, written and tried on the
   R11 database;
 - the interface and specification documents rewritten as datasheets;
+  their statements of `hp_ready` and `wl_ready` before the last beat and of
+  `reg_ack` after a register port reset corrected, and the latencies and
+  bounds that a host needs added, checked by bench runs with a scratch
+  monitor and by reading the RTL (R20, commit b32a6f0);
 - the cell limit stated as locked (P5);
 - the channel fill of both revisions at placement and after the tree:
   every channel and the gap under 65% (base at most 56.0% placed and
@@ -161,6 +165,11 @@ Closed since run R11:
 - the LRP fill register beside the LRP output word in the gap of F, which
   took 256 wires out of the east channel (R15b: two-iteration global-route
   overflow 3,946 to 2,731, placed worst slack -308.7 to -163.6 ps);
+- CI time: since commit 8493d9e the global placement of CI runs with
+  jemalloc as its allocator (the same database, 476 s against 632 s) and
+  the early run takes six cores. The CI run of the landing of commit
+  6d5ffe5 passed in 631 s, against 1,422 s for commit 2b25dd7 and the
+  20-minute aim;
 - the synthesis race that failed the CI run of commit 0f9f395: the stock
   flow's sub-make ran two Yosys at once under CI's parallel make; it runs
   serially since commit 677692b (R17a);
@@ -216,13 +225,6 @@ Open:
   repair on global routes adds 126 (base, R18e);
 - the symbol-store checker runs in `make bench` and `make signoff`, not in
   the sign-off bench, since that bench may not reach inside the design;
-- CI time: the CI run of the previous landing (commit 2b25dd7) took
-  1,422 s against the 20-minute aim. Since commit 8493d9e the global
-  placement of CI runs with jemalloc as its allocator (the same database,
-  476 s against 632 s) and the early run takes six cores; on a clean clone
-  with HOME empty and a sign-off run beside it, `.ci/run` passed in 689 s
-  (flow 689 s, function 271 s; R19). The time on the CI machine of this
-  landing is not known yet.
 
 CI (`.ci/run`) runs the parts of `make test` side by side, each with its
 own log: the flow through global placement with the floorplan check in each
