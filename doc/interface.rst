@@ -702,9 +702,10 @@ Port           ``rst_n`` low                                       ``reg_rst_n``
 ``lat_*``      closed, and stored beats not yet taken are          no effect
                discarded
 ``xb_*``       no effect                                           no effect
-``reg_*``      no new access and no ``reg_ack`` while the port     ``reg_ack`` and
-               side sees the core in reset (section 6.1)           ``reg_rdata`` 0, access
-                                                                   abandoned
+``reg_*``      no new access and no ``reg_ack`` while the port     access abandoned,
+               side sees the core in reset (section 6.1)           ``reg_ack`` and
+                                                                   ``reg_rdata`` as in
+                                                                   section 6.2
 =============  ==================================================  ==========================
 
 6.5 Resets together and the first access
